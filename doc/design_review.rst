@@ -1,0 +1,105 @@
+=====================================
+Yushan-EST Design Review
+=====================================
+
+1. Findings
+===========
+
+The architecture plan was reviewed against the requirements by reviewers with no part in
+it, who worked concrete cases through it. A second reading of the plan added the sample
+stream case S1. Each finding is given in the following table with its failing case, its
+severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tone pair 0 of antenna 0 needs words 0, 60, 61, 121, 122, 182, 183 and 243 of one
+       single-port macro within a few cycles. With one access a cycle the reader issues a
+       sample every two cycles and a pass takes 15,488 cycles.
+     - Serious
+     - A 512-bit pair buffer per antenna, filled in the 24 cycles in which the other
+       antennas are issued (eight reads per macro every 32 cycles). The latency counts
+       from the issue out of the buffer.
+     - Testbench run ``workload``: whole frames bit-exact against the model.
+   * - R2
+     - Ten phase errors on a serial CORDIC of 6 to 8 cycles each take 60 to 80 cycles,
+       against 38 left of 7,800 after 7,744 samples and 18 of drain.
+     - Serious
+     - CORDIC pipelined to one angle a cycle with all angles back to back, a pipelined
+       reciprocal path beside it, the next pass's pair buffers primed during the update.
+     - ``FIGURE iteration_cycles`` of run ``workload``, bound 7,800 by the sign-off goal
+       ``bench_iteration_cycles``.
+   * - R3
+     - The divider's phase register held clear by a synchronous reset gives a constant
+       enable: clk_axi stops during rst_n, and the clk_axi domain never takes its reset
+       when both resets are released together.
+     - Serious
+     - During rst_n the divider passes every pulse and the clk_axi domain is held in
+       reset. Dividing starts at a fixed clk edge after release, and the clk_axi domain
+       leaves reset two clk_axi cycles later.
+     - Runs ``reset_both`` (both released in the same cycle from a random start, an AXI
+       access in the first cycle after) and the four-state run.
+   * - R4
+     - A clock gate whose enable resets to idle stays closed during reset. An idle lane
+       through a one-user frame keeps random write enables, which write a channel SRAM
+       when the next two-user frame opens the gate.
+     - Serious
+     - Every clock-gate enable is ORed with its domain's reset, and the gate's latch
+       cycle counts in the minimum reset length.
+     - Run ``user1`` (one user, then two users) from random and all-ones starts in the
+       gate-level simulation of sign-off, and the four-state run.
+   * - R5
+     - With the divider at the root and the register file near the clock pin, clk_axi's
+       mean arrival can lie 150 ps ahead of clk's. Read data then misses a parent
+       master's hold by about 60 ps at the fast corner while block sign-off passes.
+     - Serious
+     - The clk_axi branch is delayed so that its registers' mean arrival lies within
+       30 ps of clk's. The interface states the edge from which the budgets count.
+     - The project's clock script on the routed database (offset of the two means).
+   * - R6
+     - The periods were rounded up (0.9412 ns for 0.941176 ns).
+     - Minor
+     - Periods 0.94117 ns and 1.88234 ns. Shift mode has its own optional clk_axi entry.
+     - Sign-off check ``sdc``.
+   * - R7
+     - With four users every code of ``est_user`` is taken, so residual words cannot be
+       told from channel words.
+     - Minor
+     - An ``est_resid`` flag on the estimate port.
+     - Runs ``workload`` and ``users4`` check the flag on every beat.
+   * - R8
+     - The iteration figure could come from a frame with more users than lanes, which
+       reads about 15,500 cycles.
+     - Minor
+     - Only the workload run, with as many users as lanes, prints the figure.
+     - Run ``workload``.
+   * - R9
+     - The unit estimate summed to 48,000 cells, and hold repair on 2,394 SRAM inputs at
+       about 62 ps each needs 7,000 to 12,000 buffers.
+     - Minor
+     - Estimate corrected to about 55,000 cells with two lanes. The SRAM clock pins are
+       tapped about 50 ps ahead of the register tree's mean.
+     - Cell count at synthesis; hold buffer count after the clock tree.
+   * - R10
+     - ``axi_phase`` from the divider's root register arrives about 250 ps before the
+       mean and fails the port window and output hold.
+     - Minor
+     - ``axi_phase`` leaves a copy of the phase register placed on the register tree.
+     - Sign-off checks ``clocks`` and ``slack`` (output hold).
+   * - S1
+     - The FFT has sent 1,000 of 1,936 beats and holds beat 1,001 with sample_valid high
+       and sample_ready low when frame_abort arrives. Under valid/ready rules it keeps
+       that beat, which the next frame then stores as tone -244 of symbol 0, shifting
+       every later sample by one tone. rst_n during loading does the same.
+     - Serious
+     - A ``sample_first`` flag on the sample stream. While loading, the block discards
+       beats until the first beat with ``sample_first`` set.
+     - Run ``abort``: a leftover beat held across the abort, then a frame that must come
+       out bit-exact. Run ``reset_clk`` likewise for rst_n.

@@ -1,0 +1,212 @@
+=====================================
+Yushan-EST Interface
+=====================================
+
+1. Ports
+========
+
+Every input is registered at the block edge, with at most a gate or two of handshake
+logic in front of the first flip-flop, and every output leaves a register. Ports are
+driven by a BUFx4_ASAP7_75t_L and load 4 fF. The ports are listed in the following
+table, with the edge of the block on which each sits.
+
+=====================  =====  =====  ======  =========================================
+Port                   Dir    Width  Edge    Description
+=====================  =====  =====  ======  =========================================
+clk                    in     1      South   Main clock, 1.0625 GHz
+rst_n                  in     1      South   Block reset, active low
+s_axi_aresetn          in     1      South   AXI4-Lite reset, active low
+sample_valid           in     1      West    Sample beat valid
+sample_ready           out    1      West    Sample beat ready
+sample_first           in     1      West    First beat of a frame
+sample_data            in     128    West    Four antennas, antenna a in bits 32a+31:32a, I upper
+frame_valid            in     1      South   Frame request valid
+frame_ready            out    1      South   Frame request ready, high only while idle
+frame_users            in     3      South   Users of the frame
+frame_abort            in     1      South   Abandon the current frame
+frame_done             out    1      South   The frame's last estimate was accepted
+est_valid              out    1      East    Estimate beat valid
+est_ready              in     1      East    Estimate beat ready
+est_data               out    256    East    One channel or residual word
+est_user               out    2      East    User of a channel word, 0 on residual words
+est_resid              out    1      East    Residual word
+est_last               out    1      East    Last beat of the frame
+s_axi_aw*              in/out        South   awvalid, awready, awaddr[11:0], awprot[2:0]
+s_axi_w*               in/out        South   wvalid, wready, wdata[31:0], wstrb[3:0]
+s_axi_b*               in/out        South   bvalid, bready, bresp[1:0]
+s_axi_ar*              in/out        South   arvalid, arready, araddr[11:0], arprot[2:0]
+s_axi_r*               in/out        South   rvalid, rready, rdata[31:0], rresp[1:0]
+axi_phase              out    1      South   Phase of the divided clock
+test_mode              in     1      South   Test mode
+scan_en                in     1      South   Scan shift enable
+scan_in                in     8      South   Scan chain inputs
+scan_out               out    8      South   Scan chain outputs
+=====================  =====  =====  ======  =========================================
+
+1.1 Timing budgets
+------------------
+
+The budgets below count from the mean clock arrival at the block's registers. The FFT
+and the detector share the block's clock tree with no skew budget at the edge.
+
+=============================================  ========  ========  =====================
+Ports                                          Input     Output    Clock
+=============================================  ========  ========  =====================
+sample_*, frame_*, est_*, axi_phase            380 ps    420 ps    clk
+s_axi_*                                        940 ps    940 ps    clk_axi (see 5.2)
+All ports in shift mode                        2.0 ns    2.0 ns    clk at 200 MHz
+=============================================  ========  ========  =====================
+
+2. Frame control
+================
+
+A frame starts with a handshake on the frame port. ``frame_ready`` is high only while the
+block is idle and out of reset. In the cycle in which ``frame_valid`` and ``frame_ready``
+are both high, the block takes ``frame_users`` and the AXI4-Lite settings (section 5)
+and starts loading. A ``frame_users`` of 0 is taken as 1, and 5 to 7 as 4.
+
+``frame_abort`` is sampled in every cycle. While the block loads samples or runs its
+iterations, a high ``frame_abort`` ends the frame. The block returns to idle within a
+few cycles, sends no estimate and gives no ``frame_done``, and sets the ABORTED status
+bit. While the block is idle or streaming estimates, ``frame_abort`` is ignored, and a
+read-out always completes.
+
+``frame_done`` is high for one cycle, the cycle after the beat with ``est_last`` is
+accepted. ``frame_ready`` rises in the same cycle.
+
+3. Sample stream
+================
+
+The sample port is a valid/ready stream of 128-bit beats. A beat holds one tone on all
+four antennas. A frame is 1,936 beats: symbol 0 tones -244 to -3 and 3 to 244 in
+order, then symbols 1, 2 and 3. ``sample_first`` is 1 on beat 0 only.
+
+``sample_ready`` is 0 while the block is idle, and 1 from the cycle after the frame
+handshake until beat 1,935 is accepted. Beat 1,936 is therefore never taken.
+
+While loading, the block accepts and discards beats until one arrives with
+``sample_first`` = 1. That beat is beat 0. A beat left over from an aborted frame or a
+reset, which the FFT must hold under the valid/ready rules, is therefore dropped and
+cannot shift the next frame. A beat with ``sample_first`` = 1 after beat 0 restarts the
+frame at beat 0, overwriting what was stored, and sets the RESTART status bit.
+
+4. Estimate stream
+==================
+
+The estimate port is a valid/ready stream of 256-bit beats. ``est_valid`` stays high, and
+``est_data``, ``est_user``, ``est_resid`` and ``est_last`` stay unchanged, until the beat
+is accepted. ``est_ready`` may change in any cycle.
+
+The beats of a frame with U users come in the following order.
+
+=========================  ========  =========  ==========  ============
+Beats                      est_user  est_resid  est_last    Content
+=========================  ========  =========  ==========  ============
+242 u to 242 u + 241       u         0          0           Channel of user u, pairs 0 to 241
+242 U to 242 U + 241       0         1          1 on last   Image residual, pairs 0 to 241
+=========================  ========  =========  ==========  ============
+
+A word holds tone pair p on the four antennas. Bits 32(4t + a) + 31 to 32(4t + a) hold
+tone t of the pair on antenna a, I upper and Q lower. Channel words are H of the
+specification (section 3.5) and residual words are R (section 3.6).
+
+5. AXI4-Lite
+============
+
+5.1 Protocol
+------------
+
+The slave has a 12-bit address and 32-bit data, on clk_axi. It takes a write when the
+write address and write data are both valid: ``s_axi_awready`` and ``s_axi_wready`` are
+high together for one cycle. It then answers with ``s_axi_bvalid`` until ``s_axi_bready``
+and takes no new write meanwhile. It takes a read (``s_axi_arready`` high for one cycle)
+when no read response is pending, and answers with ``s_axi_rvalid`` until
+``s_axi_rready``. The response is always OKAY. ``awprot`` and ``arprot`` are ignored.
+
+5.2 Clock edge
+--------------
+
+The AXI4-Lite ports are timed on clk_axi. The master runs on clk and uses ``axi_phase``
+to find the clk_axi edges: clk_axi rises at each clk edge that ends a cycle in which
+``axi_phase`` is 1. The budgets of section 1.1 count from the mean arrival of clk_axi at
+the block's registers, which the clock tree places within 30 ps of clk's mean arrival.
+
+5.3 Registers
+-------------
+
+The registers are listed in the following table. Offsets are in bytes.
+
+=========================  ==========  ======  =================================================
+Offset                     Name        Access  Fields
+=========================  ==========  ======  =================================================
+0x000                      ID          RO      [31:16] 0x5945, [15:8] version 0x01, [1:0] NUM_LANES
+0x004                      CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
+0x008                      STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO)
+0x010 + 4a                 IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset 0
+0x020 + 4a                 IMAGE       RO      Antenna a's last image coefficient, I upper, Q lower
+0x040 + 0x20 u + 4 s       CPE         RO      [23:0] user u's last common phase of symbol s
+0x050 + 0x20 u             SLOPE       RO      [23:0] user u's last phase step per tone
+Other                                  RO      Read as 0, writes ignored
+=========================  ==========  ======  =================================================
+
+BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
+a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
+frame is restarted by ``sample_first``. FRAMES counts the frames that ended with their
+estimates and wraps at 2^16. IMAGE, CPE and SLOPE hold the values after the last update
+of the last frame. The channel estimates of a frame were formed with the phases before
+its last update. Values of users beyond the frame's count are those of the start of the
+frame (zero phases).
+
+5.4 Requests that meet
+----------------------
+
+The outcome of every case in which requests meet on one register or resource is given
+in the following table.
+
+===================================================  ================================================
+Case                                                 Outcome
+===================================================  ================================================
+Read and write of one address in the same cycle      Both are taken; the read returns the value before the write
+Write of 1 to a status bit as the block sets it      The bit stays set
+Write to CONTROL or IMAGE_INIT during a frame        Stored at once, used from the next frame handshake
+Read of IMAGE, CPE or SLOPE as an update stores it   Returns the old or the new value, never a mix of bits
+Write address before write data, or the reverse      The slave waits for both; the order is free
+New read while a read response is pending            Not taken until the response is accepted
+New write while a write response is pending          Not taken until the response is accepted
+Byte strobes                                         Honoured per byte on RW registers
+===================================================  ================================================
+
+6. Resets at the ports
+======================
+
+No port accepts a transfer while the logic behind it is in reset. During the clk
+reset (from ``rst_n``) ``frame_ready``, ``sample_ready``, ``est_valid`` and ``frame_done``
+are 0. During the clk_axi reset (from ``s_axi_aresetn``, and also during the clk reset)
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are 0.
+
+The effect of each reset is given in the following table.
+
+=====================  =======================================================================
+Reset                  Effect
+=====================  =======================================================================
+rst_n                  Whole block: frame aborted without status, streams stopped, offsets and image coefficients cleared, AXI slave and registers at reset values
+s_axi_aresetn          AXI slave and registers at reset values; a pending AXI response is dropped; the frame in progress and the clk domain's results continue
+Both                   As rst_n
+=====================  =======================================================================
+
+The minimum low time is eight clk cycles for ``rst_n`` and four clk_axi cycles (eight
+clk cycles) for ``s_axi_aresetn``. Each reset acts from the second clock edge of its
+domain after the input falls, and a port may be used in the first cycle after the reset
+has ended: from the third clk edge after ``rst_n`` rises (and the fifth clk_axi edge for
+the AXI4-Lite ports, since the clk_axi domain leaves reset two clk_axi cycles after the
+divider starts), and from the third clk_axi edge after ``s_axi_aresetn`` rises.
+
+7. Integration
+==============
+
+The block has one clock input. The parent drives ``clk`` from the tree that also clocks
+the FFT and the detector, so the block edge has no skew budget and the port budgets
+count from the mean clock arrival. A parent AXI4-Lite master runs on clk with a
+half-rate enable aligned by ``axi_phase``. The supply pins are the M9 straps, VDD and
+VSS. Signals use M1 to M7 only, and M8 and M9 carry power.

@@ -1,0 +1,449 @@
+=====================================
+Yushan-EST Estimator Specification
+=====================================
+
+1. Design
+=========
+
+Yushan-EST estimates the carrier-frequency offset, the sampling-frequency offset and
+the receive IQ imbalance of up to four uplink MU-MIMO users of a 40 MHz Wi-Fi 7
+channel received on four antennas. One instance serves one radio of the access point.
+It is a hard macro on ASAP7, hardened as one flat level named ``yushan_est`` and clocked
+at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). It holds about 50,000 standard
+cells and nine fakeram7_256x256 SRAMs.
+
+After the FFT the block receives the four EHT-LTF symbols of a trigger-based frame,
+484 tones by four antennas, and stores them. It then runs up to three estimation
+iterations over the stored samples and streams per-user channel estimates and
+per-antenna image residuals to the MIMO detector. Configuration and status use
+AXI4-Lite on a clock divided by two inside the block.
+
+The reference model is ``model/yushan_model.py``. The RTL is bit-exact to it, and this
+specification defines both.
+
+1.1 Parameters
+--------------
+
+The number of user lanes sets the area. It is fixed at synthesis.
+
+=============  =======  ===============================================
+Parameter      Value    Meaning
+=============  =======  ===============================================
+NUM_LANES      2        User lanes, one user each per pass (1 to 3 allowed)
+Antennas       4        Receive antennas, one sample SRAM each
+Users          1 to 4   Users of a frame, one channel SRAM each
+Symbols        4        EHT-LTF symbols of a frame
+Tones          484      Tones -244 to -3 and 3 to 244
+=============  =======  ===============================================
+
+2. Units and data flow
+======================
+
+The block is a single pipeline fed from four sample SRAMs. The units are listed in the
+following table in data-flow order.
+
+=================  =====================================================================
+Module             Function
+=================  =====================================================================
+sample_ingest      Packs sample beats into 256-bit words and writes the sample SRAMs
+sample_reader      Fills a pair buffer per antenna and issues one sample and its mirror per cycle
+image_comp         Subtracts the image coefficient times the conjugate mirror sample
+user_lane          Rotates by the user's phase, combines the symbols with the P-matrix signs
+tone_estimator     Writes channel or residual words and forms the correlations
+update_unit        CORDIC phase errors, reciprocal image ratio, new offsets and coefficients
+sequencer          Frame control, passes, iterations, read-out
+est_stream         Reads the channel and residual SRAMs into the estimate stream
+axi_regs           AXI4-Lite slave and registers on the divided clock
+sram_256x256       SRAM wrapper
+clock_gate         Clock-gate wrapper (integrated clock gate with test enable)
+clock_divider      Divide-by-two clock gate and phase register
+reset_sync         Two-stage reset synchronizer
+=================  =====================================================================
+
+There is one ``user_lane`` and one ``tone_estimator`` per lane, and one more
+``tone_estimator`` for the image residual.
+
+2.1 Frame sequence
+------------------
+
+A frame passes through four phases. In loading, 1,936 beats are written to the sample
+SRAMs. In the iterations, each iteration makes one pass over the stored samples for
+every group of up to NUM_LANES users. Pass g serves users g x NUM_LANES onwards, and
+lane l serves user g x NUM_LANES + l. A lane without a user in the pass is idle. After
+every pass the update unit computes new offsets for the pass's users, and after the
+first pass of an iteration it also computes new image coefficients. In read-out the
+estimates of the last iteration are streamed out.
+
+A frame with U users takes ceil(U / NUM_LANES) passes per iteration.
+
+2.2 Sample memory layout
+------------------------
+
+Each antenna has its own sample SRAM of 256 words of 256 bits. A word holds eight
+slots of 32 bits, I in the upper 16 bits and Q in the lower 16 bits. Tone index i
+(0 to 483, tone numbers -244 to -3 then 3 to 244) of symbol s lies in slot j = i + 2 of
+the symbol, word 61s + floor(j / 8), bits 32(j mod 8) + 31 to 32(j mod 8). The two slots
+at each end of a symbol (0, 1, 486 and 487) hold zero. Four symbols use 244 words.
+
+The mirror of slot j is slot 487 - j. The mirror of word 61s + v is therefore word
+61s + 60 - v, with slot position p mapped to 7 - p. A tone pair (indices 2p and 2p + 1)
+never straddles a word, and neither does its mirror pair.
+
+The tone number of index i is i - 244 for i below 242, and i - 239 otherwise.
+
+2.3 Channel and residual memory layout
+--------------------------------------
+
+Each user has a channel SRAM, and the image residual has a ninth. Word p (0 to 241)
+holds tone pair p across the four antennas. Bits 32(4t + a) + 31 to 32(4t + a) hold tone
+t of the pair (t = 0 for index 2p, 1 for 2p + 1) on antenna a, I upper, Q lower. A frame
+uses 242 words of each.
+
+2.4 Reader schedule
+-------------------
+
+The reader walks the 242 tone pairs. For each pair it issues the four antennas in turn,
+eight cycles each, and within an antenna the pair's two tones with the four symbols of
+each tone in consecutive cycles. A pass is 7,744 samples issued on consecutive cycles.
+
+The four symbols of a tone lie in four words of one single-port macro, and each needs
+its mirror word too. The reader therefore keeps a 512-bit pair buffer per antenna, which
+holds the pair's two slots from the four symbol words and the two mirror slots from the
+four mirror words. Antenna a's buffer is refilled for the next pair in the eight cycles
+after it finishes issuing the current pair, so each macro makes eight reads every
+32 cycles and is idle for the other 24. Before a pass, a prime step fills all four
+buffers for pair 0 in parallel. The sequencer primes during the update, so the prime
+costs no iteration time.
+
+2.5 Estimate order
+------------------
+
+Read-out sends channel SRAM u for u = 0 to U - 1, words 0 to 241 each, then the
+residual SRAM, words 0 to 241. A frame therefore gives 242 x (U + 1) beats. The channel
+words are those of the last iteration, and the residual words those of the last
+iteration's first pass.
+
+3. Arithmetic
+=============
+
+All values are two's complement. Samples, sine and cosine and image coefficients are
+16-bit with 15 fraction bits (Q15). Phases are unsigned 24-bit fractions of a cycle and
+wrap. The reciprocal is 18-bit. Every multiply rounds half to even and saturates.
+
+3.1 Rounding and saturation
+---------------------------
+
+The following operators are used throughout.
+
+=================  ===========================================================
+Operator           Definition
+=================  ===========================================================
+rne(x, k)          x / 2^k rounded to the nearest integer, ties to even
+sat(x, w)          x clamped to -2^(w-1) .. 2^(w-1) - 1
+rs(x, k, w)        sat(rne(x, k), w)
+a x b (complex)    I = aI bI - aQ bQ, Q = aI bQ + aQ bI, exact before rs
+conj(a)            (aI, -aQ), exact
+=================  ===========================================================
+
+3.2 P matrix
+------------
+
+User u takes row u of the 4 x 4 EHT-LTF P matrix of IEEE 802.11, one spatial stream per
+user. Only the signs matter, and they are given in the following table.
+
+======  ========  ========  ========  ========
+User    Symbol 0  Symbol 1  Symbol 2  Symbol 3
+======  ========  ========  ========  ========
+0       +1        -1        +1        +1
+1       +1        +1        -1        +1
+2       +1        +1        +1        -1
+3       -1        +1        +1        +1
+======  ========  ========  ========  ========
+
+3.3 Sine and cosine table
+-------------------------
+
+A quarter-wave table holds Q[m] = round(32767 sin(2 pi m / 1024)) for m = 0 to 256,
+rounded half to even. A phase theta addresses it with idx = ((theta + 2^13) >> 14) mod
+1024, quadrant q = idx >> 8 and m = idx mod 256.
+
+=========  ==========  ==========
+Quadrant   sin         cos
+=========  ==========  ==========
+0          Q[m]        Q[256 - m]
+1          Q[256 - m]  -Q[m]
+2          -Q[m]       -Q[256 - m]
+3          -Q[256 - m] Q[m]
+=========  ==========  ==========
+
+3.4 Image compensation
+----------------------
+
+For sample y of antenna a and its raw mirror ym (same symbol, tone -n):
+
+- m = rs(beta_a x conj(ym), 15, 16), that is mI = rs(bI mI' + bQ mQ', 15, 16) and
+  mQ = rs(bQ mI' - bI mQ', 15, 16) for ym = (mI', mQ');
+- z = (sat(yI - mI, 16), sat(yQ - mQ, 16)).
+
+3.5 User lane
+-------------
+
+For user u, symbol s and tone number n:
+
+- theta = (cpe[u][s] + n x slope[u]) mod 2^24, with slope a signed 24-bit phase per tone;
+- r = rs(z x (cos - j sin), 15, 16), that is rI = rs(zI cos + zQ sin, 15, 16) and
+  rQ = rs(zQ cos - zI sin, 15, 16);
+- pr = P[u][s] r, exact (17 bits);
+- H[u][a][n] = (rs(sum of prI over s, 2, 16), rs(sum of prQ over s, 2, 16)).
+
+H goes to user u's channel SRAM. The per-tone phase term n x slope is formed by a
+pair-phase register that starts at -244 x slope, steps by 2 x slope from pair to pair
+and by 7 x slope from pair 120 to pair 121, plus slope for the pair's second tone.
+
+3.6 Correlations
+----------------
+
+Each lane's estimator accumulates over the whole pass, in 30-bit signed accumulators:
+
+- c[u][s] += rs(pr x conj(H), 15, 18) for every antenna and tone, with the tone's H and
+  its symbol-s product pr;
+- g[u] += rs(H[u][a][n + 1] x conj(H[u][a][n]), 15, 18) for every pair and antenna, with
+  n the pair's first tone.
+
+The residual estimator works in the first pass of an iteration only. Per antenna:
+
+- q = rs(z x ym, 15, 18) (no conjugate);
+- R[a][n] = (rs(sum of qI over s, 2, 16), rs(sum of qQ over s, 2, 16)), written to the
+  residual SRAM;
+- C[a] += q, and Pw[a] += rs(ymI^2 + ymQ^2, 15, 18).
+
+No accumulator can overflow: a pass adds at most 1,936 terms of at most 2^17.
+
+3.7 Phase update
+----------------
+
+After a pass, each of its users u takes cpe[u][s] = cpe[u][s] + A(c[u][s]) for s = 0 to 3
+and slope[u] = slope[u] + A(g[u]), mod 2^24. A is a vectoring CORDIC.
+
+- X and Y are the correlation's I and Q sign-extended to 32 bits, and Z = 0.
+- If X < 0, X and Y are negated and Z = 2^23.
+- For i = 0 to 15: if Y >= 0, then X, Y, Z become X + (Y >> i), Y - (X >> i),
+  Z + ATAN[i], and otherwise X - (Y >> i), Y + (X >> i), Z - ATAN[i].
+- A = Z mod 2^24. A(0, 0) is 0.
+
+Shifts are arithmetic. ATAN[i] = round(atan(2^-i) / 2 pi x 2^24), rounded half to even.
+
+Because the correlation of each symbol is taken against the four-symbol mean H, the
+symbol phases converge to the offsets relative to their mean. The slope takes the
+adjacent-tone phase step of the channel estimate, which includes the channel's mean
+delay as well as the sampling offset.
+
+3.8 Image coefficient update
+----------------------------
+
+After the first pass of an iteration, each antenna takes beta_a = image_update(beta_a,
+C[a], Pw[a]). The correlation of the compensated sample with the raw mirror carries
+about (2b - beta) times the power for an imbalance b, so beta/2 + C / (2 Pw) estimates b.
+The divide follows the reply on reciprocal ROMs in the thread "Efficient division
+algorithm?" (comp.arch.fpga, 2008): the divisor is normalized, its upper bits address a
+reciprocal table, its lower bits interpolate linearly with a slope table, and the
+corrected reciprocal multiplies the numerator once.
+
+- If Pw = 0 the ratio is zero.
+- Otherwise e is the position of Pw's leading one, M = Pw << (29 - e), i = (M >> 23)
+  mod 64 and f = (M >> 13) mod 1024.
+- T[k] = round(2^23 / (64 + k)) for k = 0 to 64 and S[k] = T[k] - T[k + 1].
+- recip = T[i] - rne(S[i] f, 10), an 18-bit value near 2^17 / (M / 2^29).
+- ratio = (rs(C.I x recip, e + 3, 16), rs(C.Q x recip, e + 3, 16)).
+- beta = (sat(rne(beta.I, 1) + ratio.I, 16), sat(rne(beta.Q, 1) + ratio.Q, 16)).
+
+The tables are generated by ``model/gen_tables.py`` into ``rtl/yushan_tables_pkg.sv``.
+The reciprocal's relative error is below 7 x 10^-5 over the whole table (linear interpolation over 64 segments).
+
+4. Pipeline
+===========
+
+4.1 Fixed latency
+-----------------
+
+The latency from a sample read to the estimate write is exactly 18 cycles. The sample
+read is the clock edge at which the reader's issue register loads a sample from its
+pair buffer (edge 0). The estimate write is the edge at which the channel or residual
+SRAM captures the word that this sample completes. The last sample of each word is
+antenna 3, tone 1, symbol 3 of the pair, and its word is captured at edge 18. An
+assertion in the RTL checks this on every word.
+
+The stages are allocated as in the following table.
+
+=======  ============================================================  ================
+Edge     Register loaded                                               Unit
+=======  ============================================================  ================
+0        Issue register: sample, mirror, antenna, tone, symbol, pair   sample_reader
+1        Operand copies for the image multiplier and the lanes         sample_reader
+2 to 5   Image multiply, rounding, saturation, subtract                image_comp
+6        Per-lane copies of z, residual copies of z and the mirror     image_comp
+7 to 10  Rotation multiply by sine and cosine, rounding, saturation    user_lane
+11       Symbol combine with the P-matrix sign                         user_lane
+12       Combine rounding and saturation                               user_lane
+13 to 17 Correlation operands, word assembly, write registers          tone_estimator
+18       Word captured by the SRAM                                     SRAM
+=======  ============================================================  ================
+
+The residual path multiplies z by the mirror at edges 7 to 10, sums the symbols at 11
+and rounds at 12, and then shares the word path. The lane's phase path runs from the
+control at edge 1 to the sine and cosine at edge 6, so the table is not on the
+18-cycle path. The two chained complex multiplies each take four stages, and no stage
+holds more than one carry-propagate add after a multiply.
+
+4.2 Loops
+---------
+
+The per-tone phase step and the symbol combine are the only one-cycle loops. Each is an
+add of up to 24 bits with a select, and each closes within one cycle by itself.
+
+4.3 Broadcast
+-------------
+
+Offsets and image coefficients change only between passes. The update unit loads them
+into a register copy inside each lane and inside image compensation, so no broadcast net
+lies on a one-cycle path and no pipeline register drives more than 32 loads.
+
+5. Update and iteration time
+============================
+
+An iteration whose users the lanes cover takes at most 7,800 cycles, counted from the
+first sample issue of one iteration to the first issue of the next. Of these, 7,744
+issue samples and 18 drain the pipeline. The rest is the update, given cycle by cycle in
+the following table (cycles after the last issue of the pass, NUM_LANES = 2).
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+0          Last sample issued, reader primes the next pass's pair buffers
+18         Last word written
+18 to 20   Last correlation terms reach the accumulators
+21         Update starts: ten angles and four ratios issued back to back
+21 to 38   CORDIC and reciprocal pipelines
+39         New phases and coefficients stored, register copies loaded
+40 to 41   Lanes form -244 x slope, sequencer starts the next pass
+=========  ==================================================================
+
+The figures in this table are the plan's allocation. The RTL's own count is measured by
+the testbench's workload run, which prints it as ``FIGURE iteration_cycles``, and the
+measured value is recorded in the README.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+=========  ===============================  ===================  ===========================
+Clock      Source                           Frequency            Period constrained
+=========  ===============================  ===================  ===========================
+clk        Port                             1.0625 GHz           941.17 ps
+clk_axi    Clock-gate output of the divider 531.25 MHz           1882.34 ps
+=========  ===============================  ===================  ===========================
+
+The divider is an integrated clock gate with enable ``phase | reset`` and test enable
+``test_mode``. The phase register toggles on every clk edge, so clk_axi rises at every
+second clk edge. A clk_axi edge coincides with the clk edge that ends a cycle in which
+the phase register is 1. The output ``axi_phase`` comes from a second register that
+toggles with the phase register, placed on the register tree, and shows this phase at
+the boundary. Paths between clk and clk_axi are ordinary synchronous paths.
+
+6.2 Resets
+----------
+
+Both reset inputs are active low and may be asserted and released at any time. Each is
+synchronized by two flip-flops, so it acts from the second clock edge after it changes,
+and every register resets synchronously (the kit's scan flip-flops have no asynchronous
+reset).
+
+- ``rst_n`` resets the whole block. While it is asserted, the divider passes every clk
+  pulse and holds its phase register at 0, so the clk_axi domain is held in reset at the
+  full rate and loads only reset values. After release the divider starts dividing at the
+  next clk edge, and the clk_axi domain leaves reset two clk_axi cycles later.
+- ``s_axi_aresetn`` resets only the clk_axi domain: the AXI4-Lite slave, the settings
+  and the sticky status bits. The divider keeps dividing, and a frame in progress
+  continues with the settings it took at its start. The results held in the clk domain
+  (offsets and image coefficients) are kept.
+
+The minimum reset length is eight clk cycles for ``rst_n`` and four clk_axi cycles for
+``s_axi_aresetn``. These cover the two synchronizer stages, the clock gate's latch
+cycle, the divider's start and the deepest handshake register behind each port.
+
+No port accepts a transfer while the logic behind it is in reset: ``frame_ready``,
+``sample_ready`` and ``est_valid`` are low during the clk reset, and the AXI4-Lite
+ready and valid outputs are low during the clk_axi reset.
+
+Every clock-gate enable is ORed with its domain's reset, so gated registers see clock
+edges during reset.
+
+6.3 Modes
+---------
+
+The block has two timing modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1 and clk runs at 200 MHz. In test mode every clock gate and the
+divider pass every pulse, so scan shifts every register on one clock. The block has
+full scan in eight chains.
+
+7. Floorplan, clock and power
+=============================
+
+7.1 Outline
+-----------
+
+The core is a rectangle 1.3 times as wide as tall, sized for 53% utilization at the
+floorplan counting standard cells with scan flip-flops and macros. The nine macros take
+9 x 33.25 um x 84 um = 25,137 um2. With the plan's first estimate of about 8,500 um2 of
+cells, the core is (25,137 + 8,500) / 0.53 = 63,470 um2, that is about 287 um by 221 um.
+The outline is recomputed from the synthesized cell area and frozen at RTL freeze.
+
+7.2 Macros and pins
+-------------------
+
+Macros stand in two rows flush with the north and south core edges, never rotated by
+90 degrees, because their M4 signal and supply pins follow M4's horizontal direction.
+The four sample SRAMs sit in the west half, two in each row. The four channel SRAMs and
+the residual SRAM sit in the east half, three in the north row and two in the south row.
+Each macro is mirrored so that its pin edge faces the die's vertical centre line and its
+clock and address pins face the middle band. A channel of at least 10 um is kept on
+every pin edge, with a soft placement blockage at its mouth. The band of about 53 um
+between the rows (221 - 2 x 84) carries the datapath from west to east. The update unit,
+sequencer and register file sit in the gap of the south row, beside the south pins.
+
+Samples enter on the west edge and estimates leave on the east edge. AXI4-Lite, frame
+control, test and scan ports sit on the south edge, with clk and rst_n at its centre.
+
+7.3 Clock tree
+--------------
+
+The tree is built from the clk pin at the south centre, with the divider at its root
+and its trunk on M5 to M7. The insertion delay is at most 350 ps on clk and 420 ps on
+clk_axi, and the skew at most 80 ps in each domain. The clk_axi branch is delayed so
+that its registers' mean arrival lies within 30 ps of clk's, because the AXI4-Lite
+budgets count from clk_axi's mean and a parent master runs on the shared clk tree. The
+SRAM clock pins are tapped about 50 ps ahead of the register tree's mean. Their inputs
+need about 60 ps of hold at the fast corner, and their read and write paths have over
+500 ps of setup slack, so the early clock saves most of the hold buffers on 2,394 SRAM
+inputs.
+
+7.4 Power
+---------
+
+Standard-cell rails are on M1 and M2. Straps run on M5 and M6, with M5 straps over every
+macro to reach its M4 supply stripes, and a mesh of wide M8 and M9 straps carries power
+from the top. Signals use M1 to M7 only. The block's supply pins are its M9 straps.
+
+The static IR drop is at most 2% per rail. The block is one level, so it takes the
+whole budget. For the analysis the parent's connection is modelled as micro-bumps on a
+50 um pitch per rail, VDD and VSS interleaved, each fed over the M9 strap segments under
+a 16 um pad. Each SRAM counts 4 mW, an estimate since the models carry no power.
+
+7.5 Cells
+---------
+
+LVT is the main flavour. SLVT is used only where timing needs it, at most 28% of cells.
