@@ -1,0 +1,253 @@
+// ----------------------------------------------------------------------------
+// image_comp.sv
+// Subtracts the scaled conjugate mirror from each sample
+// ----------------------------------------------------------------------------
+
+module image_comp
+  import yushan_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
+
+  // Stage-1 bus from the sample reader
+  input  logic                           s1_valid,
+  input  logic [31:0]                    s1_y,
+  input  logic [31:0]                    s1_ym,
+  input  logic [1:0]                     s1_antenna,
+  input  logic                           s1_tone,
+  input  logic [1:0]                     s1_symbol,
+  input  logic [7:0]                     s1_pair,
+  input  logic                           s1_last,
+
+  // Image coefficients from the update unit
+  input  logic                           beta_load,
+  input  logic [3:0][31:0]               beta_value,
+
+  // Lane copies at edge 6
+  output logic [NUM_LANES-1:0]           lane_valid,
+  output logic [NUM_LANES-1:0][31:0]     lane_z,
+  output logic [NUM_LANES-1:0][1:0]      lane_antenna,
+  output logic [NUM_LANES-1:0]           lane_tone,
+  output logic [NUM_LANES-1:0][1:0]      lane_symbol,
+  output logic [NUM_LANES-1:0][7:0]      lane_pair,
+  output logic [NUM_LANES-1:0]           lane_last,
+
+  // Residual copy at edge 6
+  output logic                           res_valid,
+  output logic [31:0]                    res_z,
+  output logic [31:0]                    res_ym,
+  output logic [1:0]                     res_antenna,
+  output logic                           res_tone,
+  output logic [1:0]                     res_symbol,
+  output logic [7:0]                     res_pair,
+  output logic                           res_last
+);
+
+  // Tags that travel with a sample
+  typedef struct packed {
+    logic [1:0] antenna;
+    logic       tone;
+    logic [1:0] symbol;
+    logic [7:0] pair;
+  } tag_t;
+
+  // --------------------------------------------------------------------------
+  // Coefficient copy
+  // --------------------------------------------------------------------------
+
+  logic [3:0][31:0] beta;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beta <= '0;
+    else if (beta_load)
+      beta <= beta_value;
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 2: operands
+  // --------------------------------------------------------------------------
+
+  // The coefficient is selected a stage ahead of the multiply to keep the
+  // antenna select and its fan-out off the partial-product path.
+  logic [31:0] beta_2;
+  logic [31:0] y_2;
+  logic [31:0] ym_2;
+  tag_t        tag_2;
+
+  always_ff @(posedge clk) begin
+    beta_2 <= beta[s1_antenna];
+    y_2    <= s1_y;
+    ym_2   <= s1_ym;
+    tag_2  <= {s1_antenna, s1_tone, s1_symbol, s1_pair};
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 3: partial products
+  // --------------------------------------------------------------------------
+
+  logic signed [15:0] beta_i;
+  logic signed [15:0] beta_q;
+  logic signed [7:0]  mirror_i_high;
+  logic signed [8:0]  mirror_i_low;
+  logic signed [7:0]  mirror_q_high;
+  logic signed [8:0]  mirror_q_low;
+
+  assign beta_i        = beta_2[31:16];
+  assign beta_q        = beta_2[15:0];
+  assign mirror_i_high = ym_2[31:24];
+  assign mirror_i_low  = {1'b0, ym_2[23:16]};
+  assign mirror_q_high = ym_2[15:8];
+  assign mirror_q_low  = {1'b0, ym_2[7:0]};
+
+  // I = bI mI + bQ mQ and Q = bQ mI - bI mQ, split on the mirror bytes
+  logic signed [24:0] part_i_high;
+  logic signed [24:0] part_i_low;
+  logic signed [24:0] part_q_high;
+  logic signed [24:0] part_q_low;
+  logic [31:0]        y_3;
+  logic [31:0]        ym_3;
+  tag_t               tag_3;
+
+  always_ff @(posedge clk) begin
+    part_i_high <= 25'(beta_i) * 25'(mirror_i_high) + 25'(beta_q) * 25'(mirror_q_high);
+    part_i_low  <= 25'(beta_i) * 25'(mirror_i_low) + 25'(beta_q) * 25'(mirror_q_low);
+    part_q_high <= 25'(beta_q) * 25'(mirror_i_high) - 25'(beta_i) * 25'(mirror_q_high);
+    part_q_low  <= 25'(beta_q) * 25'(mirror_i_low) - 25'(beta_i) * 25'(mirror_q_low);
+    y_3         <= y_2;
+    ym_3        <= ym_2;
+    tag_3       <= tag_2;
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 4: product sums
+  // --------------------------------------------------------------------------
+
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+  logic [31:0]        y_4;
+  logic [31:0]        ym_4;
+  tag_t               tag_4;
+
+  always_ff @(posedge clk) begin
+    product_i <= (33'(part_i_high) <<< 8) + 33'(part_i_low);
+    product_q <= (33'(part_q_high) <<< 8) + 33'(part_q_low);
+    y_4       <= y_3;
+    ym_4      <= ym_3;
+    tag_4     <= tag_3;
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 5: round half to even by 15 bits, saturate to 16
+  // --------------------------------------------------------------------------
+
+  function automatic logic [15:0] round_q15(input logic signed [32:0] value);
+    logic signed [17:0] kept;
+    logic               round_up;
+    logic signed [18:0] rounded;
+    kept     = value[32:15];
+    round_up = value[14] & ((|value[13:0]) | value[15]);
+    rounded  = 19'(kept) + 19'(round_up);
+    if (rounded > 19'sd32767)
+      return 16'h7fff;
+    else if (rounded < -19'sd32768)
+      return 16'h8000;
+    else
+      return rounded[15:0];
+  endfunction
+
+  logic [15:0] image_i;
+  logic [15:0] image_q;
+  logic [31:0] y_5;
+  logic [31:0] ym_5;
+  tag_t        tag_5;
+
+  always_ff @(posedge clk) begin
+    image_i <= round_q15(product_i);
+    image_q <= round_q15(product_q);
+    y_5     <= y_4;
+    ym_5    <= ym_4;
+    tag_5   <= tag_4;
+  end
+
+  // Valid and last
+  logic [5:2] valid_pipe;
+  logic [5:2] last_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      last_pipe  <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[4:2], s1_valid};
+      last_pipe  <= {last_pipe[4:2], s1_valid & s1_last};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 6: subtract, one register copy per lane and one for the residual
+  // --------------------------------------------------------------------------
+
+  function automatic logic [15:0] subtract_sat(input logic signed [15:0] minuend,
+                                               input logic signed [15:0] subtrahend);
+    logic signed [16:0] difference;
+    difference = 17'(minuend) - 17'(subtrahend);
+    if (difference[16] != difference[15])
+      return {difference[16], {15{~difference[16]}}};
+    else
+      return difference[15:0];
+  endfunction
+
+  logic [31:0] z;
+
+  assign z = {subtract_sat(y_5[31:16], image_i), subtract_sat(y_5[15:0], image_q)};
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_z[lane]       <= z;
+      lane_antenna[lane] <= tag_5.antenna;
+      lane_tone[lane]    <= tag_5.tone;
+      lane_symbol[lane]  <= tag_5.symbol;
+      lane_pair[lane]    <= tag_5.pair;
+    end
+    res_z       <= z;
+    res_ym      <= ym_5;
+    res_antenna <= tag_5.antenna;
+    res_tone    <= tag_5.tone;
+    res_symbol  <= tag_5.symbol;
+    res_pair    <= tag_5.pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid <= '0;
+      lane_last  <= '0;
+      res_valid  <= 1'b0;
+      res_last   <= 1'b0;
+    end else begin
+      lane_valid <= {NUM_LANES{valid_pipe[5]}};
+      lane_last  <= {NUM_LANES{last_pipe[5]}};
+      res_valid  <= valid_pipe[5];
+      res_last   <= last_pipe[5];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Latency checks
+  // --------------------------------------------------------------------------
+
+  // A stage-1 sample leaves every copy exactly five edges later
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_check
+    assert property (@(posedge clk) disable iff (rst)
+      $past(s1_valid, 5) |-> lane_valid[lane]
+                             && lane_pair[lane] == $past(s1_pair, 5)
+                             && lane_antenna[lane] == $past(s1_antenna, 5)
+                             && lane_symbol[lane] == $past(s1_symbol, 5));
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    $past(s1_valid, 5) |-> res_valid
+                           && res_ym == $past(s1_ym, 5)
+                           && res_tone == $past(s1_tone, 5));
+
+endmodule
