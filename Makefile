@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, layout and sign-off of yushan_est
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF      ?= signoff
+
+BUILD  := build/yushan_est
+CONFIG := signoff/yushan_est.toml
+EQCHECK_NETLIST := $(BUILD)/6_place.v
+EARLY_DEF       := $(BUILD)/6_place.def
+
+RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+export PLATFORM_DIR
+
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
+.PHONY: eqcheck early bench ci signoff clean FORCE
+all: synth
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the sums of its inputs change, so a stage is
+# redone for a change of content and never for a date alone
+STAMP_synth   = $(RTL) tools/synth.tcl constraints/clocks.sdc constraints/func.sdc
+STAMP_eqcheck = $(RTL) $(EQCHECK_NETLIST) $(BUILD)/synth/yushan_est.v tools/eqcheck/yushan_est.yaml tools/eqcheck/drop_outputs.py
+
+$(BUILD)/stamps/%.md5: $$(STAMP_$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+synth:        $(BUILD)/synth/yushan_est.v
+floorplan:    $(BUILD)/1_floorplan.odb
+power_grid:   $(BUILD)/2_power_grid.odb
+scan_swap:    $(BUILD)/3_scan_swap.odb
+global_place: $(BUILD)/4_global_place.odb
+scan_stitch:  $(BUILD)/5_scan_stitch.odb
+place:        $(BUILD)/6_place.odb
+
+eqcheck: $(EQCHECK_DIR)/pass
+
+early: $(EARLY_DEF)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out build/signoff/early
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+ci: bench place eqcheck early
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD) build/signoff/bench build/signoff/early

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# yushan_est.toml
+# Sign-off configuration of yushan_est
+# ----------------------------------------------------------------------------
+
+include = "signoff/yushan_est.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/yushan_est/synth/yushan_est.v"
+def   = "build/yushan_est/final/yushan_est.def"
+gds   = "build/yushan_est/final/yushan_est.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# SRAM
+# ----------------------------------------------------------------------------
+
+# The bench's model gives unknown read data except in the cycle after a read
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after placement, and the test enables of inferred clock gates are joined to test_mode then"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "outside resets, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["shift"]
+reason = "in shift the synchronizer flops are chain links and load through their scan muxes"
