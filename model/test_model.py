@@ -87,8 +87,9 @@ def test_cordic_known_angles():
             exact = math.atan2(y, x) / (2 * math.pi) * CYCLE
             error = wrapped(model.cordic(x, y) - round(exact))
             assert abs(error) <= cordic_tolerance(radius), (radius, degrees, error)
-    assert abs(wrapped(model.cordic(-(1 << 29), 0) - (1 << 23))) <= cordic_tolerance(1 << 29)
-    assert abs(wrapped(model.cordic(-(1 << 29), -(1 << 29)) + (3 << 21))) <= cordic_tolerance(1 << 29)
+    limit = cordic_tolerance(1 << 29)
+    assert abs(wrapped(model.cordic(-(1 << 29), 0) - (1 << 23))) <= limit
+    assert abs(wrapped(model.cordic(-(1 << 29), -(1 << 29)) + (3 << 21))) <= limit
 
 
 # ----------------------------------------------------------------------------
