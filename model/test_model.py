@@ -128,7 +128,7 @@ PHASE_TOLERANCE = 0.002  # cycles
 SLOPE_TOLERANCE = 1000   # phase units per tone, about 6e-5 cycles
 
 
-def check_convergence(uplink, users, check_phases=True):
+def check_convergence(uplink, users, check_phases=True, phase_tolerance=PHASE_TOLERANCE):
     result = model.run_frame(uplink.samples, users, 2, [(0, 0)] * model.ANTENNAS, 2)
     for antenna in range(model.ANTENNAS):
         truth = gen_cases.q15(uplink.imbalance[antenna])
@@ -142,7 +142,7 @@ def check_convergence(uplink, users, check_phases=True):
             measured = result.cpe[user][symbol] - result.cpe[user][0]
             truth = (uplink.phase[user][symbol] - uplink.phase[user][0]) * CYCLE
             error = wrapped(measured - round(truth)) / CYCLE
-            assert abs(error) <= PHASE_TOLERANCE, (user, symbol, error)
+            assert abs(error) <= phase_tolerance, (user, symbol, error)
         truth = round(uplink.expected_slope(user) * CYCLE)
         error = wrapped(result.slope[user] - truth)
         assert abs(error) <= SLOPE_TOLERANCE, (user, error)
@@ -154,6 +154,12 @@ def test_convergence_one_user():
 
 def test_image_two_users():
     check_convergence(gen_cases.Uplink(901, 2), 2, check_phases=False)
+
+
+def test_convergence_two_users():
+    # the other user's combine is removed only as well as it is estimated
+    check_convergence(gen_cases.Uplink(902, 2, snr_db=40.0, carrier=0.05, tone_slope=5e-4), 2,
+                      phase_tolerance=0.005)
 
 
 def main():

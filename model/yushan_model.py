@@ -359,11 +359,21 @@ def run_frame(samples, users, iterations, image_init, num_lanes=2, trace=None):
                             h_i = rs_count(sum(v[0] for v in pr), 2, 16, "combine")
                             h_q = rs_count(sum(v[1] for v in pr), 2, 16, "combine")
                             pair_h[user].append((h_i, h_q))
+                            # other users' combines taken out of the lane's own samples
+                            others = [v for v in range(users) if v != user]
+                            cross = []
+                            for other in others:
+                                signs = [P_MATRIX[user][s] * P_MATRIX[other][s] for s in range(SYMBOLS)]
+                                k_i = rne(sum(signs[s] * pr[s][0] for s in range(SYMBOLS)), 2)
+                                k_q = rne(sum(signs[s] * pr[s][1] for s in range(SYMBOLS)), 2)
+                                cross.append((signs, k_i, k_q))
                             for symbol in range(SYMBOLS):
                                 p_i, p_q = pr[symbol]
-                                corr_c[user][symbol][0] += rs_count(p_i * h_i + p_q * h_q,
+                                d_i = p_i - sum(signs[symbol] * k_i for signs, k_i, _ in cross)
+                                d_q = p_q - sum(signs[symbol] * k_q for signs, _, k_q in cross)
+                                corr_c[user][symbol][0] += rs_count(d_i * h_i + d_q * h_q,
                                                                     15, 18, "correlation")
-                                corr_c[user][symbol][1] += rs_count(p_q * h_i - p_i * h_q,
+                                corr_c[user][symbol][1] += rs_count(d_q * h_i - d_i * h_q,
                                                                     15, 18, "correlation")
                             words[user] |= pack_iq((h_i, h_q)) << (32 * (4 * tone + antenna))
                             if trace is not None:
