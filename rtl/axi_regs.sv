@@ -10,10 +10,14 @@
 //    later edge returns the new value.
 //  - A write of 1 to DONE, ABORTED or RESTART in the clk_axi cycle in which
 //    the block raises the same bit: the bit stays set.
-//  - A read of STATUS in the clk_axi cycle in which a frame ends: the read
-//    already shows the new DONE (or ABORTED, RESTART) bit and FRAMES count.
-//  - A write to CONTROL or IMAGE_INIT at the clk edge of a frame handshake:
-//    the frame takes the value from before the write, the next frame the new.
+//  - A read of STATUS loaded at the clk_axi edge at which a frame event sets
+//    DONE, ABORTED or RESTART: the read shows the bit clear and the FRAMES
+//    count from before. BUSY reads 1 until DONE or ABORTED reads 1, so that
+//    no read shows a frame as neither busy nor ended.
+//  - A write to CONTROL or IMAGE_INIT while a frame runs: the frame keeps the
+//    values taken at its start (ITERATIONS at the handshake edge, IMAGE_INIT
+//    one clk edge later, when the update unit loads it), and the next frame
+//    takes the new ones.
 //  - A read of IMAGE, CPE or SLOPE at the edge at which the update unit stores
 //    it: each register is stored whole at one clk edge, so the read returns
 //    the old or the new value, never a mix. Two registers read one after the
@@ -225,13 +229,17 @@ module axi_regs
     if (rst_axi) read_pending <= 1'b0;
     else         read_pending <= read_take;
 
-  assign status_value = {frames_next, 5'd0, restart_held | restart_bit, aborted_held | aborted_bit, done_held | done_bit, 7'd0, busy};
+  // BUSY falls in the clk cycle of the end or abort pulse, and the sticky bit
+  // rises up to three clk cycles later. BUSY reads 1 while the event is on
+  // its way, so that it falls together with the rise of DONE or ABORTED.
+  logic busy_bit;
+
+  assign busy_bit     = busy | frame_finished | done_held | frame_aborted | aborted_held;
+  assign status_value = {frames, 5'd0, restart_bit, aborted_bit, done_bit, 7'd0, busy_bit};
 
   // Read multiplexer
   // The clk-domain state reaches the read data register in one clk period,
   // so the data is selected by an AND-OR tree rather than a priority chain.
-  // STATUS includes an event held for this edge but not a clear applied at
-  // it (see the outcomes above).
   always_comb begin
     read_value = '0;
     read_value = read_value | ({32{read_addr == 12'h000}} & ID_VALUE);
