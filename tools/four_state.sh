@@ -1,0 +1,32 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# four_state.sh
+# Four-state simulation of the testbench's short case
+# ----------------------------------------------------------------------------
+
+# Run from the repository root, with an optional seed. The bench fails when a
+# control output is unknown at a sampled edge after the reset has acted.
+
+set -euo pipefail
+
+seed=${1:-1}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+out=build/four_state
+mkdir -p $out
+
+# Sources
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $out/files.f
+echo tb/fakeram7_256x256.sv >> $out/files.f
+echo tb/yushan_est_tb.sv >> $out/files.f
+echo "-v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $out/files.f
+
+# Simulation from unknown state
+poppy sim -f $out/files.f --top yushan_est_tb --seed $seed \
+  +test=short +four_state +period_ns=0.94117 > $out/sim.log 2> $out/sim.err || true
+grep -v '^- ' $out/sim.log | tail -n 20
+
+last=$(tail -n 1 $out/sim.log)
+if [ "$last" != "BENCH PASS" ]; then
+  echo "four-state run failed, see $out/sim.log and $out/sim.err"
+  exit 1
+fi
