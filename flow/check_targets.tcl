@@ -214,8 +214,10 @@ verdict "register fanout" [expr {$over == 0}] "largest $worst, $over over $max_f
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Drivers are followed back through buffers that repair may have added
+# Links are followed back through the buffers and inverter pairs that repair
+# may have added. An odd count of inverters is reported as a different net.
 proc source_net {net} {
+    set inversions 0
     while {$net ne "NULL"} {
         set driver {}
         foreach iterm [$net getITerms] {
@@ -223,12 +225,18 @@ proc source_net {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
+        if {$driver eq {}} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
+            break
         }
         set net [[$driver findITerm A] getNet]
     }
-    return $net
+    return [list $net [expr {$inversions % 2}]]
 }
 
 proc port_of {net} {
@@ -302,12 +310,12 @@ dict for {chain names} $chains {
     }
 
     # The last flip-flop must not be a synchronizer's first stage
-    set data [source_net [[[dict get $previous inst] findITerm D] getNet]]
+    set data [lindex [source_net [[[dict get $previous inst] findITerm D] getNet]] 0]
     foreach iterm [$data getITerms] {
         if {[$iterm isOutputSignal]} {
             foreach input [[$iterm getInst] getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"
-                    && [port_of [source_net [$input getNet]]] in $reset_ports} {
+                    && [port_of [lindex [source_net [$input getNet]] 0]] in $reset_ports} {
                     lappend chain_faults "$chain: ends on a synchronizer's first stage"
                 }
             }

@@ -252,14 +252,64 @@ set gap_west $gap_x1
 set gap_east $gap_x0
 set gap_top  [expr {$core_y0 + $macro_height}]
 
+# Registers keep their unit's name in the netlist and gates do not, so a gate
+# joins the south units when every register that it feeds is theirs.
+proc is_register {inst} {
+    return [string match {[DS][FD]*} [[$inst getMaster] getName]]
+}
+
+proc south_register {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $::south_units {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc feeds_south_only {inst} {
+    if {[info exists ::south_only($inst)]} {
+        return $::south_only($inst)
+    }
+    set ::south_only($inst) 0
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach sink [$net getITerms] {
+            if {$sink eq $iterm} {
+                continue
+            }
+            set load [$sink getInst]
+            incr sinks
+            if {[[$load getMaster] isBlock]} {
+                return 0
+            } elseif {[is_register $load]} {
+                if {![south_register $load]} {
+                    return 0
+                }
+            } elseif {![feeds_south_only $load]} {
+                return 0
+            }
+        }
+    }
+    set ::south_only($inst) [expr {$sinks > 0}]
+    return $::south_only($inst)
+}
+
 set south_insts {}
 foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    foreach pattern $south_units {
-        if {[string match $pattern $name]} {
-            lappend south_insts $inst
-            break
-        }
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[is_register $inst] ? [south_register $inst] : [feeds_south_only $inst]} {
+        lappend south_insts $inst
     }
 }
 if {[llength $south_insts] > 0} {

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 5_scan_stitch
-read_constraints
+read_constraints 1
 set_wire_parasitics
 set_dont_use $dont_use_cells
 
@@ -16,12 +16,18 @@ set block [ord::get_db_block]
 # Repair
 # ----------------------------------------------------------------------------
 
-# The fanout limit also gives the scan enable its buffer tree and keeps every
-# register at 32 loads or fewer.
+# The fanout limit also gives the scan enable and test mode their buffer
+# trees, and keeps every register at 32 loads or fewer.
 set_max_fanout $max_fanout [current_design]
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair leaves scan enable and test mode open but untimed. Held at 0,
+# they would free the scan inputs, which repair then rewires.
+set_false_path -from [get_ports [list test_mode $scan_enable_port]]
+repair_timing -setup
+functional_mode
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -35,9 +41,6 @@ check_placement -verbose
 # Reports
 # ----------------------------------------------------------------------------
 
-# Functional timing, with scan and the clock-gate bypass off as sign-off sets
-# them in that mode
-set_case_analysis 0 [get_ports [list test_mode $scan_enable_port]]
 estimate_parasitics -placement
 
 set timing_report [file join $report_dir 6_place_timing.rpt]
@@ -47,6 +50,17 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
     -format full_clock_expanded -digits 1 > $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_design_area
+
+set flavours [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+        dict incr flavours $flavour
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+set slvt [expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]
+puts [format "Cells: %d, SLVT %.1f%%, by flavour %s" $cells [expr {100.0 * $slvt / $cells}] $flavours]
 
 set fanout_report [file join $report_dir 6_place_fanout.tsv]
 set fanout_file [open $fanout_report w]

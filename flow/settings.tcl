@@ -94,13 +94,17 @@ proc read_libraries {} {
     }
 }
 
-proc read_constraints {} {
-    # Scan enable and test mode stay free in the layout, so that repair also
-    # covers the shift paths.
-    set ::flow_scan_free 1
+# Functional mode holds scan enable and test mode at 0. With scan_free they
+# stay open instead, so that repair buffers both nets and covers shift paths.
+proc read_constraints {{scan_free 0}} {
+    set ::flow_scan_free $scan_free
     foreach sdc $::sdc_files {
         read_sdc $sdc
     }
+}
+
+proc functional_mode {} {
+    set_case_analysis 0 [get_ports [list test_mode $::scan_enable_port]]
 }
 
 # ----------------------------------------------------------------------------
@@ -186,7 +190,7 @@ set reset_ports      {rst_n s_axi_aresetn}
 
 set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}
-set place_density    0.60
+set place_density    0.50
 set max_fanout       32
 set layer_adjustment 0.25
 
