@@ -23,11 +23,8 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 
-# Setup repair leaves scan enable and test mode open but untimed. Held at 0,
-# they would free the scan inputs, which repair then rewires.
-set_false_path -from [get_ports [list test_mode $scan_enable_port]]
-repair_timing -setup
 functional_mode
+repair_timing -setup
 
 # ----------------------------------------------------------------------------
 # Detailed placement

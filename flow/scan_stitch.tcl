@@ -92,8 +92,10 @@ foreach inst [$block getInsts] {
     set first_stage [reaches_reset_port [[$inst findITerm D] getNet] 3]
     lappend flops [dict create inst $inst x $x y $y clock [get_name $clocks] first_stage $first_stage]
 }
-set flop_count [llength $flops]
-puts "Scan flip-flops: $flop_count"
+set first_stages [lmap item $flops {
+    expr {[dict get $item first_stage] ? [plain_name [dict get $item inst]] : [continue]}
+}]
+puts "Scan flip-flops: [llength $flops], synchronizer first stages: $first_stages"
 
 # ----------------------------------------------------------------------------
 # Chains by location

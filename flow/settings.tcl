@@ -85,7 +85,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* ICG
 
 set site_name    asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_L
-set buffer_cell  BUFx2_ASAP7_75t_L
 set tracks_file  [file join $platform_dir openRoad make_tracks.tcl]
 
 proc read_libraries {} {
@@ -123,7 +122,8 @@ set pin_channel      10.0
 set mouth_depth      6.0
 set macro_halo       2.0
 
-# Flops of these units are held to the south row's gap, beside the south pins
+# Registers of these units, and the gates that feed only them, are held to
+# the south row's gap beside the south pins
 set south_units      {u_update_unit.* u_sequencer.* u_axi_regs.*}
 
 set pin_layer_h      M4
@@ -220,7 +220,8 @@ proc load_stage {stage} {
 proc save_stage {stage args} {
     write_db [stage_file $stage odb]
     write_def [stage_file $stage def]
+    # Taps have no logic view, so the netlist leaves them out
     if {"netlist" in $args} {
-        write_verilog [stage_file $stage v]
+        write_verilog -remove_cells [list $::tap_cell] [stage_file $stage v]
     }
 }

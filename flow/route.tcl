@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Global route, repair on routes, antennas and detailed route
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+define_corners slow fast
+foreach lib $lib_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db [stage_file 7_cts odb]
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only the grid. The trunk keeps to M5 to M7, as the tree
+# step priced it.
+set trunk_layers {M5 M7}
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# M2 holds the rails and most pin access, so it gives up the most
+# layer  adjustment
+set route_adjustments {
+    M2     0.45
+    M3     0.30
+    M4     0.25
+    M5     0.25
+    M6     0.20
+    M7     0.20
+}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set congestion_report [file join $report_dir 8_congestion.rpt]
+global_route -congestion_report_file $congestion_report -verbose
+
+estimate_parasitics -global_routing
+puts "Timing on global routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on routes
+# ----------------------------------------------------------------------------
+
+set setup_margin 5
+set hold_margin  10
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+puts "Timing after repair on global routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit has no diode cell, so any violation is bridged to a higher layer
+if {[check_antennas] > 0} {
+    repair_antennas -jumper_only
+    check_antennas
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report [file join $report_dir 8_route_drc.rpt]
+detailed_route \
+    -output_drc $drc_report \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -verbose 1
+
+set violations [detailed_route -check_only]
+puts "Router violations: $violations"
+check_antennas
+
+save_stage 8_route
