@@ -103,106 +103,106 @@ module yushan_est
   // --------------------------------------------------------------------------
 
   // Sequencer
-  logic                  busy;
-  logic                  aborted;
-  logic                  load_enable;
-  logic                  reader_prime;
-  logic                  reader_go;
-  logic                  reader_stop;
-  logic [L-1:0]          lane_active;
-  logic [L-1:0][1:0]     lane_user;
-  logic                  first_pass;
-  logic                  pass_start;
-  logic                  frame_start;
-  logic                  update_start;
-  logic [1:0]            pass_base_user;
-  logic                  load_pass;
-  logic [1:0]            load_base_user;
-  logic                  readout_start;
-  logic [2:0]            readout_users;
+  logic                    busy;
+  logic                    aborted;
+  logic                    load_enable;
+  logic                    reader_prime;
+  logic                    reader_go;
+  logic                    reader_stop;
+  logic [L-1:0]            lane_active;
+  logic [L-1:0][1:0]       lane_user;
+  logic                    first_pass;
+  logic                    pass_start;
+  logic                    frame_start;
+  logic                    update_start;
+  logic [1:0]              pass_base_user;
+  logic                    load_pass;
+  logic [1:0]              load_base_user;
+  logic                    readout_start;
+  logic [2:0]              readout_users;
 
   // Register file settings
-  logic [1:0]            iterations;
-  logic [3:0][31:0]      image_init;
+  logic [1:0]              iterations;
+  logic [3:0][31:0]        image_init;
 
   // Sample ingest
-  logic                  load_done;
-  logic                  load_restart;
-  logic                  ingest_we;
-  logic [7:0]            ingest_addr;
-  logic [3:0][255:0]     ingest_wdata;
+  logic                    load_done;
+  logic                    load_restart;
+  logic                    ingest_we;
+  logic [7:0]              ingest_addr;
+  logic [3:0][255:0]       ingest_wdata;
 
   // Sample reader
-  logic                  reader_primed;
-  logic                  issue_last;
-  logic [3:0]            reader_ce;
-  logic [3:0][7:0]       reader_addr;
-  logic [3:0][255:0]     sample_rdata;
-  logic                  s1_valid;
-  logic [31:0]           s1_y;
-  logic [31:0]           s1_ym;
-  logic [1:0]            s1_antenna;
-  logic                  s1_tone;
-  logic [1:0]            s1_symbol;
-  logic [7:0]            s1_pair;
-  logic                  s1_last;
+  logic                    reader_primed;
+  logic                    issue_last;
+  logic [3:0]              reader_ce;
+  logic [3:0][7:0]         reader_addr;
+  logic [3:0][255:0]       sample_rdata;
+  logic                    s1_valid;
+  logic [31:0]             s1_y;
+  logic [31:0]             s1_ym;
+  logic [1:0]              s1_antenna;
+  logic                    s1_tone;
+  logic [1:0]              s1_symbol;
+  logic [7:0]              s1_pair;
+  logic                    s1_last;
 
   // Image compensation
-  logic [L-1:0]          z_valid;
-  logic [L-1:0][31:0]    z;
-  logic [L-1:0][1:0]     z_antenna;
-  logic [L-1:0]          z_tone;
-  logic [L-1:0][1:0]     z_symbol;
-  logic [L-1:0][7:0]     z_pair;
-  logic [L-1:0]          z_last;
-  logic                  res_valid;
-  logic [31:0]           res_z;
-  logic [31:0]           res_ym;
-  logic [1:0]            res_antenna;
-  logic                  res_tone;
-  logic [1:0]            res_symbol;
-  logic [7:0]            res_pair;
-  logic                  res_last;
+  logic [L-1:0]            z_valid;
+  logic [L-1:0][31:0]      z;
+  logic [L-1:0][1:0]       z_antenna;
+  logic [L-1:0]            z_tone;
+  logic [L-1:0][1:0]       z_symbol;
+  logic [L-1:0][7:0]       z_pair;
+  logic [L-1:0]            z_last;
+  logic                    res_valid;
+  logic [31:0]             res_z;
+  logic [31:0]             res_ym;
+  logic [1:0]              res_antenna;
+  logic                    res_tone;
+  logic [1:0]              res_symbol;
+  logic [7:0]              res_pair;
+  logic                    res_last;
 
   // User lanes
-  logic [L-1:0]          h_valid;
-  logic [L-1:0][31:0]    h;
-  logic [L-1:0][1:0]     h_antenna;
-  logic [L-1:0]          h_tone;
-  logic [L-1:0][7:0]     h_pair;
-  logic [L-1:0]          h_last;
+  logic [L-1:0]            h_valid;
+  logic [L-1:0][31:0]      h;
+  logic [L-1:0][1:0]       h_antenna;
+  logic [L-1:0]            h_tone;
+  logic [L-1:0][7:0]       h_pair;
+  logic [L-1:0]            h_last;
   logic [L-1:0][3:0][33:0] pr;
 
   // Tone estimators
-  logic [L-1:0]          lane_we;
-  logic [L-1:0][7:0]     lane_addr;
-  logic [L-1:0][255:0]   lane_wdata;
-  logic [L-1:0]          lane_acc_valid;
+  logic [L-1:0]            lane_we;
+  logic [L-1:0][7:0]       lane_addr;
+  logic [L-1:0][255:0]     lane_wdata;
+  logic [L-1:0]            lane_acc_valid;
   logic [L-1:0][3:0][59:0] corr_c;
-  logic [L-1:0][59:0]    corr_g;
-  logic                  resid_we;
-  logic [7:0]            resid_addr;
-  logic [255:0]          resid_wdata;
-  logic                  resid_acc_valid;
-  logic [3:0][59:0]      corr_img;
-  logic [3:0][29:0]      corr_pow;
+  logic [L-1:0][59:0]      corr_g;
+  logic                    resid_we;
+  logic [7:0]              resid_addr;
+  logic [255:0]            resid_wdata;
+  logic                    resid_acc_valid;
+  logic [3:0][59:0]        corr_img;
+  logic [3:0][29:0]        corr_pow;
 
   // Update unit
-  logic                  update_done;
-  logic [L-1:0]          phase_load;
+  logic                    update_done;
+  logic [L-1:0]            phase_load;
   logic [L-1:0][3:0][23:0] cpe_value;
-  logic [L-1:0][23:0]    slope_value;
-  logic                  beta_load;
-  logic [3:0][31:0]      beta_value;
-  logic [3:0][3:0][23:0] cpe_state;
-  logic [3:0][23:0]      slope_state;
-  logic [3:0][31:0]      beta_state;
+  logic [L-1:0][23:0]      slope_value;
+  logic                    beta_load;
+  logic [3:0][31:0]        beta_value;
+  logic [3:0][3:0][23:0]   cpe_state;
+  logic [3:0][23:0]        slope_state;
+  logic [3:0][31:0]        beta_state;
 
   // Estimate stream
-  logic                  readout_done;
-  logic [4:0]            stream_ce;
-  logic [7:0]            stream_addr;
-  logic [4:0][255:0]     stream_rdata;
+  logic                    readout_done;
+  logic [4:0]              stream_ce;
+  logic [7:0]              stream_addr;
+  logic [4:0][255:0]       stream_rdata;
 
   // --------------------------------------------------------------------------
   // Sequencer
