@@ -388,4 +388,4 @@ foreach inst [$block getInsts] {
 }
 puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
 
-save_stage 7_cts verilog
+save_stage 7_cts netlist

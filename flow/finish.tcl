@@ -24,8 +24,12 @@ file mkdir $final_dir
 # ----------------------------------------------------------------------------
 
 # Plain fill only: decap cells placed after routing can break spacing to the
-# wires. The half-site filler closes the one-site gaps.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# wires. Each flavour needs its own, since a gap takes the implant of the
+# cells beside it, and the half-site filler closes the one-site gaps.
+set fill_cells {}
+foreach flavour {L SL R} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 connect_supplies
 
@@ -58,6 +62,10 @@ puts [format "SLVT cells: %d of %d (%.1f%%)" [dict get $counts slvt] [dict get $
 
 set drc_report [file join $report_dir 9_final_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "Router violations after fill: $violations"
 check_antennas
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
@@ -66,8 +74,10 @@ check_power_grid -net $ground_net
 # Database and views
 # ----------------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches
-save_stage 9_final verilog
+# Written ahead of extraction, which drops the router's patches. Taps and fill
+# have no logic view, so the netlist leaves them out.
+save_stage 9_final
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] [stage_file 9_final v]
 file copy -force [stage_file 9_final def] [file join $final_dir $design_name.def]
 file copy -force [stage_file 9_final v] [file join $final_dir $design_name.v]
 

@@ -97,8 +97,6 @@ detailed_route \
     -top_routing_layer [lindex $signal_layers 1] \
     -verbose 1
 
-set violations [detailed_route -check_only]
-puts "Router violations: $violations"
 check_antennas
 
 save_stage 8_route
