@@ -3,9 +3,6 @@
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-# Reads BUILD_DIR/6_place.odb, or the database that CHECK_DB names, with the
-# chain list beside it, and exits with 1 on any miss.
-
 source [file join [file dirname [info script]] settings.tcl]
 
 set placed [flow_env CHECK_DB [stage_file 6_place odb]]
