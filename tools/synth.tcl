@@ -60,7 +60,7 @@ file mkdir $out_dir
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
 
-write_netlist $out_dir/yushan_est.v
+write_netlist $out_dir/mapped.v
 write_register_record $out_dir/registers.tsv
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,7 @@ $(BUILD)/synth/yushan_est.v: $(BUILD)/stamps/synth.md5
 	SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(GATESYN) tools/synth.tcl $(@D) $(THREADS) $(RTL) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
+	python3 tools/gate_test_enable.py $(@D)/mapped.v $@ ICGx1_ASAP7_75t_R TIELO test_mode
 	grep -h 'FLOW-040' $(@D)/synth.log >> $(@D)/summary.txt
 	cat $(@D)/summary.txt
 
@@ -60,26 +61,36 @@ $(EQCHECK_DIR)/pass: $(BUILD)/stamps/eqcheck.md5
 # ----------------------------------------------------------------------------
 
 # Each stage reads the database of the one before and writes its own, with a
-# DEF beside it (flow/settings.tcl)
+# DEF beside it (flow/settings.tcl). The run record of each stage holds the
+# checks of tools/run_stage.tcl.
 LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/yushan_est.v \
               SDC_FILES=constraints/func.sdc THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
+# $(1) stage, $(2) script, $(3) input, $(4) checks. Endpoints are judged only
+# once the chains are stitched, since scan inputs stay open until then.
 define layout_stage
-STAMP_$(1) = $(3) flow/$(2).tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+STAMP_$(1) = $(3) flow/$(2).tcl flow/settings.tcl tools/run_stage.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).md5
 	mkdir -p $(BUILD)/logs
-	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+	$(LAYOUT_ENV) STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(4)" \
+	  $(LAYPNR) --run-record $(BUILD)/logs/$(1).json --no-guess -exit tools/run_stage.tcl \
+	  > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).odb ;
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(BUILD)/synth/yushan_est.v))
-$(eval $(call layout_stage,2_power_grid,power_grid,$(BUILD)/1_floorplan.odb))
-$(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_power_grid.odb))
-$(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb))
-$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb))
-$(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(BUILD)/synth/yushan_est.v,clocked timed))
+$(eval $(call layout_stage,2_power_grid,power_grid,$(BUILD)/1_floorplan.odb,power_grid))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_power_grid.odb,power_grid))
+$(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb,clocked))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb,))
+$(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb,placement power_grid clocked timed))
 
 $(BUILD)/6_place.v: $(BUILD)/6_place.odb ;
+
+# Floorplan and scan targets of the placed design
+check: $(BUILD)/6_place.odb
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/check_targets.tcl > $(BUILD)/logs/check_targets.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/check_targets.log; exit 1; }
+	grep -E '^(pass|FAIL) ' $(BUILD)/logs/check_targets.log
