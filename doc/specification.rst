@@ -24,12 +24,15 @@ specification defines both.
 1.1 Parameters
 --------------
 
-The number of user lanes sets the area. It is fixed at synthesis.
+The number of user lanes sets the area. It is fixed at synthesis. The first synthesis
+counted 52,832 cells with one lane, 66,378 with two and 79,840 with three, so one lane
+comes nearest the 50,000-cell target and is the value built. A frame with more users
+than lanes takes one more pass per iteration for each further user.
 
 =============  =======  ===============================================
 Parameter      Value    Meaning
 =============  =======  ===============================================
-NUM_LANES      2        User lanes, one user each per pass (1 to 3 allowed)
+NUM_LANES      1        User lanes, one user each per pass (1 to 3 allowed)
 Antennas       4        Receive antennas, one sample SRAM each
 Users          1 to 4   Users of a frame, one channel SRAM each
 Symbols        4        EHT-LTF symbols of a frame
@@ -334,7 +337,8 @@ lies on a one-cycle path and no pipeline register drives more than 32 loads.
 An iteration whose users the lanes cover takes at most 7,800 cycles, counted from the
 first sample issue of one iteration to the first issue of the next. Of these, 7,744
 issue samples and 18 drain the pipeline. The rest is the update, given cycle by cycle in
-the following table (cycles after the last issue of the pass, NUM_LANES = 2).
+the following table (cycles after the last issue of the pass, for NUM_LANES = 2 as the
+plan allocated it; with one lane the update ends earlier, as the angles are five).
 
 =========  ==================================================================
 Cycle      Event

@@ -10,6 +10,7 @@ import cmath
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -184,14 +185,15 @@ def build_cases(directory, num_lanes):
     os.makedirs(directory, exist_ok=True)
     zero = [(0, 0)] * model.ANTENNAS
 
-    workload = [(2, iterations, zero, Uplink(100 + k, 2).samples)
+    # as many users as lanes, so that one pass covers them
+    workload = [(num_lanes, iterations, zero, Uplink(100 + k, num_lanes).samples)
                 for k, iterations in enumerate((3, 3, 2))]
     write_case(directory, "workload", workload, num_lanes)
 
     rng = random.Random(200)
     preset = [q15(cmath.rect(rng.uniform(0, 0.03), rng.uniform(0, 2 * math.pi)))
               for _ in range(model.ANTENNAS)]
-    write_case(directory, "users4", [(4, 2, preset, Uplink(201, 4).samples)], num_lanes)
+    write_case(directory, "users4", [(4, 1, preset, Uplink(201, 4).samples)], num_lanes)
 
     user1 = [(1, 1, zero, Uplink(300, 1).samples), (2, 1, zero, Uplink(301, 2).samples)]
     write_case(directory, "user1", user1, num_lanes)
@@ -220,10 +222,19 @@ def report_saturations(counts):
         raise SystemExit(f"extremes: no saturation in {', '.join(missing)}")
 
 
+def package_lanes(path=os.path.join(os.path.dirname(__file__), "..", "rtl", "yushan_pkg.sv")):
+    with open(path) as handle:
+        match = re.search(r"NUM_LANES\s*=\s*(\d+)", handle.read())
+    if match is None:
+        raise SystemExit(f"{path}: no NUM_LANES")
+    return int(match.group(1))
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--out", default=DEFAULT_DIR, help="case directory")
-    parser.add_argument("--lanes", type=int, default=2, help="NUM_LANES of the expected files")
+    parser.add_argument("--lanes", type=int, default=package_lanes(),
+                        help="NUM_LANES of the expected files (default: the RTL package's)")
     args = parser.parse_args(argv)
     build_cases(os.path.normpath(args.out), args.lanes)
     return 0

@@ -6,7 +6,7 @@
 package yushan_pkg;
 
   // Sizing
-  localparam int NUM_LANES    = 2;
+  localparam int NUM_LANES    = 1;
   localparam int NUM_ANTENNAS = 4;
   localparam int NUM_SYMBOLS  = 4;
   localparam int NUM_USERS    = 4;
