@@ -55,6 +55,21 @@ puts "Clock gates swapped to $gate_cell: $gate_count"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# A fence keeps every cell outside its group out, the tree's and the repair's
+# buffers too. Leaves of the south units were then driven from the fence's
+# edge over 35 um of wire (100 ps of slew, 380 ps of insertion), so the fences
+# are dissolved once placement has put their cells in place.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 

@@ -59,8 +59,10 @@ report_tns -min -digits 1
 # Repair on routes
 # ----------------------------------------------------------------------------
 
+# Hold reads about 8 ps better on global routes than once extracted, and
+# the repair here is the last one
 set setup_margin 5
-set hold_margin  10
+set hold_margin  15
 
 global_route -start_incremental
 repair_design
@@ -97,6 +99,10 @@ detailed_route \
     -top_routing_layer [lindex $signal_layers 1] \
     -verbose 1
 
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "Router violations: $violations"
 check_antennas
 
 save_stage 8_route
