@@ -66,28 +66,43 @@ $(EQCHECK_DIR)/pass: $(BUILD)/stamps/eqcheck.md5
 LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/yushan_est.v \
               SDC_FILES=constraints/func.sdc THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# $(1) stage, $(2) script, $(3) input, $(4) checks. Endpoints are judged only
-# once the chains are stitched, since scan inputs stay open until then.
+# $(1) stage, $(2) script, $(3) input, $(4) checks, $(5) further options.
+# Endpoints are judged only once the chains are stitched, since scan inputs
+# stay open until then, and only before the tree: with the port delays on a
+# reference pin, the layout tool counts the unread AXI prot inputs as untimed,
+# where sign-off's timer does not. The stages that CI runs also stop at
+# whatever is dropped or guessed, such as a constraint that matches nothing.
 define layout_stage
 STAMP_$(1) = $(3) flow/$(2).tcl flow/settings.tcl tools/run_stage.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).md5
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT_ENV) STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(4)" \
-	  $(LAYPNR) --run-record $(BUILD)/logs/$(1).json --no-guess -exit tools/run_stage.tcl \
+	  $(LAYPNR) --run-record $(BUILD)/logs/$(1).json $(5) -exit tools/run_stage.tcl \
 	  > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).odb ;
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(BUILD)/synth/yushan_est.v,clocked timed))
-$(eval $(call layout_stage,2_power_grid,power_grid,$(BUILD)/1_floorplan.odb,power_grid))
-$(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_power_grid.odb,power_grid))
-$(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb,clocked))
-$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb,))
-$(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb,placement power_grid clocked timed))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(BUILD)/synth/yushan_est.v,clocked timed,--no-guess))
+$(eval $(call layout_stage,2_power_grid,power_grid,$(BUILD)/1_floorplan.odb,power_grid,--no-guess))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_power_grid.odb,power_grid,--no-guess))
+$(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb,clocked,--no-guess))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb,,--no-guess))
+$(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb,placement power_grid clocked timed,--no-guess))
+
+$(eval $(call layout_stage,7_cts,cts,$(BUILD)/6_place.odb,placement power_grid clocked))
+$(eval $(call layout_stage,8_route,route,$(BUILD)/7_cts.odb,routed route_violations))
+$(eval $(call layout_stage,9_final,finish,$(BUILD)/8_route.odb,placement power_grid routed))
 
 $(BUILD)/6_place.v: $(BUILD)/6_place.odb ;
+$(BUILD)/final/yushan_est.def: $(BUILD)/9_final.odb ;
+$(BUILD)/final/yushan_est.v: $(BUILD)/9_final.odb ;
+
+# The cells' layouts merged under the final DEF
+$(BUILD)/final/yushan_est.gds: $(BUILD)/final/yushan_est.def flow/gds.py
+	$(LAYOUT_ENV) python3 flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/gds.log; exit 1; }
 
 # Floorplan and scan targets of the placed design
 check: $(BUILD)/6_place.odb
