@@ -27,7 +27,8 @@ comma := ,
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
-.PHONY: eqcheck early bench ci signoff clean FORCE
+.PHONY: cts route final gds
+.PHONY: eqcheck early bench check ci signoff clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -38,7 +39,7 @@ include tools/tools.mk
 
 # A stamp is rewritten only when the sums of its inputs change, so a stage is
 # redone for a change of content and never for a date alone
-STAMP_synth   = $(RTL) tools/synth.tcl constraints/clocks.sdc constraints/func.sdc
+STAMP_synth   = $(RTL) tools/synth.tcl tools/gate_test_enable.py constraints/clocks.sdc constraints/func.sdc
 STAMP_eqcheck = $(RTL) $(EQCHECK_NETLIST) $(BUILD)/synth/yushan_est.v tools/eqcheck/yushan_est.yaml tools/eqcheck/drop_outputs.py
 
 $(BUILD)/stamps/%.md5: $$(STAMP_$$*) FORCE
@@ -59,6 +60,10 @@ scan_swap:    $(BUILD)/3_scan_swap.odb
 global_place: $(BUILD)/4_global_place.odb
 scan_stitch:  $(BUILD)/5_scan_stitch.odb
 place:        $(BUILD)/6_place.odb
+cts:          $(BUILD)/7_cts.odb
+route:        $(BUILD)/8_route.odb
+final:        $(BUILD)/9_final.odb
+gds:          $(BUILD)/final/yushan_est.gds
 
 eqcheck: $(EQCHECK_DIR)/pass
 
@@ -68,9 +73,9 @@ early: $(EARLY_DEF)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
-ci: bench place eqcheck early
+ci: bench place eqcheck early check
 
-signoff: final
+signoff: final gds
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 clean:
