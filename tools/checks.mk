@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Stage slack, SLVT share and scan shift command lines
+# ----------------------------------------------------------------------------
+
+POPPY ?= poppy
+
+CHECK_LOGS    := $(BUILD)/logs
+SCAN_NETLIST  ?= $(BUILD)/final/yushan_est.v
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.tsv
+SCAN_DIR      := $(BUILD)/scan_shift
+SCAN_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: stage_slack slvt_share scan_shift
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+# Worst setup at SS and hold at FF of each pipeline stage, with the final
+# stage's SPEF
+stage_slack: $(BUILD)/9_final.odb
+	mkdir -p $(CHECK_LOGS)
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/stage_slack.tcl > $(CHECK_LOGS)/stage_slack.log 2>&1 \
+	  || { sed -n '/^Per-stage/,$$p' $(CHECK_LOGS)/stage_slack.log; tail -5 $(CHECK_LOGS)/stage_slack.log; exit 1; }
+	sed -n '/^Per-stage/,$$p' $(CHECK_LOGS)/stage_slack.log
+
+slvt_share: $(BUILD)/9_final.odb
+	mkdir -p $(CHECK_LOGS)
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/slvt_share.tcl > $(CHECK_LOGS)/slvt_share.log 2>&1 \
+	  || { tail -12 $(CHECK_LOGS)/slvt_share.log; exit 1; }
+	sed -n '/^Cells by flavour/,$$p' $(CHECK_LOGS)/slvt_share.log
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Four-state simulation of the netlist from an unknown start, at the shift
+# period, with the kit's RVT models standing in for every flavour
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 tests/scan_shift/prepare.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --models $(SCAN_MODELS) --out $(SCAN_DIR)
+	$(POPPY) sim $$(sed 's/^/-v /' $(SCAN_DIR)/models.txt) -v tb/fakeram7_256x256.sv $(SCAN_NETLIST) \
+	  tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb -nospecify --seed 1 \
+	  -f $(SCAN_DIR)/chains.f +period_ns=5 > $(SCAN_DIR)/sim.log 2>&1 \
+	  || { grep -v warning: $(SCAN_DIR)/sim.log | tail -20; exit 1; }
+	grep -E '^(chain|SCAN)' $(SCAN_DIR)/sim.log
+	test "$$(tail -n 1 $(SCAN_DIR)/sim.log)" = "SCAN PASS"
+
+$(BUILD)/scan_chains.tsv: $(BUILD)/5_scan_stitch.odb ;
