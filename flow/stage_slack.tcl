@@ -279,8 +279,11 @@ foreach row $rows {
 }
 lappend lines ""
 lappend lines "Registers of these units outside the latency path: $off_path"
-foreach name $unplaced {
-    lappend lines "FAIL register with no stage: $name"
+if {[llength $unplaced]} {
+    lappend lines "FAIL [llength $unplaced] register(s) of these units with no stage, such as:"
+    foreach name [lrange $unplaced 0 9] {
+        lappend lines "  $name"
+    }
     incr fails
 }
 
@@ -291,7 +294,7 @@ puts [join $lines \n]
 puts "Table written to $report"
 
 if {$fails} {
-    puts "FAIL stage_slack: $fails stage(s) or register(s) missed"
+    puts "FAIL stage_slack: $fails miss(es)"
     exit 1
 }
 puts "pass stage_slack: every stage met"
