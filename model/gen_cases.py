@@ -155,6 +155,176 @@ def extreme_frame(seed):
 
 
 # ----------------------------------------------------------------------------
+# Arithmetic corners
+# ----------------------------------------------------------------------------
+
+# Antennas 0 and 1 carry a mirror power of exactly 2^20, so the reciprocal is
+# exactly 2^17 and the ratio is C / 64 rounded. Antenna 0 starts at beta = 0 and
+# its correlation is 32 mod 128 on I and Q, an exact half with an even quotient.
+# Antenna 1 starts at beta = -1 and carries its own conjugate mirror, so C is
+# 2 Pw less a few rounding steps and the ratio lies in [32767.5, 32768).
+TIE_ANTENNA    = 0
+EDGE_ANTENNA   = 1
+CORNER_POWER   = 1 << 20
+CORNER_INIT    = [(0, 0), (-32768, 0), (-655, 410), (0, 0)]
+CORNER_BASE    = [CORNER_POWER - 4000, CORNER_POWER - 6000, 700000, 400000]
+CORNER_SIGNS   = (-1, -1, 1, 1)
+TIE_KNOB       = 1
+POWER_KNOB     = 0
+KNOB_MIRROR    = 4096
+
+
+def image_sums(samples, antenna, beta):
+    """First-pass image correlation and mirror power of one antenna."""
+    b_i, b_q = beta
+    c_i = c_q = power = 0
+    for symbol in range(model.SYMBOLS):
+        row = samples[symbol][antenna]
+        for index in range(model.TONES):
+            y_i, y_q = row[index]
+            ym_i, ym_q = row[model.mirror_index(index)]
+            m_i = model.rs(b_i * ym_i + b_q * ym_q, 15, 16)
+            m_q = model.rs(b_q * ym_i - b_i * ym_q, 15, 16)
+            z_i = model.sat(y_i - m_i, 16)
+            z_q = model.sat(y_q - m_q, 16)
+            c_i += model.rs(z_i * ym_i - z_q * ym_q, 15, 18)
+            c_q += model.rs(z_i * ym_q + z_q * ym_i, 15, 18)
+            power += model.rs(ym_i * ym_i + ym_q * ym_q, 15, 18)
+    return c_i, c_q, power
+
+
+def square_residue(value):
+    """Rounding residue of 2|v|^2 against twice |v|^2, in units of 2^-15."""
+    x = value[0] ** 2 + value[1] ** 2
+    return model.rne(2 * x, 15) - 2 * model.rne(x, 15)
+
+
+def quantize_residue(value, wanted):
+    """Integer point nearest to value whose square residue is wanted."""
+    i, q = round(value.real), round(value.imag)
+    points = [(i + di, q + dq) for di in range(-64, 65) for dq in range(-64, 65)]
+    points.sort(key=lambda point: abs(complex(*point) - value))
+    for point in points:
+        if square_residue(point) == wanted:
+            return point
+    raise SystemExit(f"corners: no point near {value} with residue {wanted}")
+
+
+def corner_tones(rng, power, mirrored):
+    """Tone values of one antenna, with the second tone of each pair negated and
+    a mirror power near the given one. Mirrored tones are conjugates, quantized
+    to a square residue of 0 except for one pair at -1."""
+    half = model.PAIRS // 2
+    draws = [(complex(rng.gauss(0, 1), rng.gauss(0, 1)), complex(rng.gauss(0, 1), rng.gauss(0, 1)))
+             for _ in range(half)]
+    if mirrored:
+        draws = [(value, value.conjugate()) for value, _ in draws]
+    total = sum(abs(value) ** 2 + abs(other) ** 2 for value, other in draws)
+    gain = math.sqrt(power * (1 << 15) / (2 * model.SYMBOLS * total))
+
+    tones = [(0, 0)] * model.TONES
+    for pair, (value, other) in enumerate(draws):
+        mirror = model.PAIRS - 1 - pair
+        if mirrored:
+            value = quantize_residue(value * gain, -1 if pair == half // 2 else 0)
+            other = (value[0], -value[1])
+        else:
+            value = quantize(value * gain)
+            other = quantize(other * gain)
+        tones[2 * pair] = value
+        tones[2 * pair + 1] = (-value[0], -value[1])
+        tones[2 * mirror + 1] = other
+        tones[2 * mirror] = (-other[0], -other[1])
+    return tones
+
+
+def power_knob(needed, residue_free=False):
+    """Point (w, v) with rne(w^2 + v^2, 15) == needed, v as small as it can be."""
+    for v in range(64):
+        for w in range(v, 16384):
+            point = (w, v)
+            if model.rne(w * w + v * v, 15) == needed and \
+                    (not residue_free or square_residue(point) == 0):
+                return point
+    raise SystemExit(f"corners: no knob value gives a power of {needed}")
+
+
+def corner_frame(seed):
+    """Frame for the ratio's rounding corners and negative CORDIC inputs:
+    returns (samples, image_init)."""
+    rng = random.Random(seed)
+    tones = [corner_tones(rng, CORNER_BASE[antenna], antenna == EDGE_ANTENNA)
+             for antenna in range(model.ANTENNAS)]
+
+    # symbol 0 turned by half a cycle against the P row, so its correlation
+    # points into the left half plane, as does the pair step
+    samples = [[[(sign * i, sign * q) for i, q in ant] for ant in tones]
+               for sign in CORNER_SIGNS]
+    last = model.SYMBOLS - 1
+
+    # tie antenna: a knob pair sets C mod 128, a tone with a zero mirror the power
+    row = samples[last][TIE_ANTENNA]
+    row[POWER_KNOB] = (0, 0)
+    row[model.mirror_index(POWER_KNOB)] = (0, 0)
+    row[TIE_KNOB] = (0, 0)
+    row[model.mirror_index(TIE_KNOB)] = (KNOB_MIRROR, 0)
+    c_i, c_q, power = image_sums(samples, TIE_ANTENNA, CORNER_INIT[TIE_ANTENNA])
+    knob = []
+    for part in (c_i, c_q):
+        steps = [u for u in range(512) if (part + 2 * model.rne(u * KNOB_MIRROR, 15)) % 128 == 32]
+        if not steps:
+            raise SystemExit("corners: no knob value gives a tie")
+        knob.append(steps[0])
+    row[TIE_KNOB] = tuple(knob)
+    _, _, power = image_sums(samples, TIE_ANTENNA, CORNER_INIT[TIE_ANTENNA])
+    row[POWER_KNOB] = power_knob(CORNER_POWER - power)
+
+    # edge antenna: a conjugate knob pair sets the power, residue free
+    row = samples[last][EDGE_ANTENNA]
+    row[POWER_KNOB] = (0, 0)
+    row[model.mirror_index(POWER_KNOB)] = (0, 0)
+    _, _, power = image_sums(samples, EDGE_ANTENNA, CORNER_INIT[EDGE_ANTENNA])
+    if (CORNER_POWER - power) % 2:
+        raise SystemExit("corners: odd power left on the edge antenna")
+    knob = power_knob((CORNER_POWER - power) // 2, residue_free=True)
+    row[POWER_KNOB] = knob
+    row[model.mirror_index(POWER_KNOB)] = (knob[0], -knob[1])
+
+    for antenna in (TIE_ANTENNA, EDGE_ANTENNA):
+        c_i, c_q, power = image_sums(samples, antenna, CORNER_INIT[antenna])
+        print(f"corners: antenna {antenna} C = ({c_i}, {c_q}), Pw = {power}")
+    return samples, list(CORNER_INIT)
+
+
+def check_corners(samples, image_init, num_lanes):
+    """Stop unless the frame reaches every corner it was built for."""
+    trace = model.Trace(samples=False)
+    model.run_frame(samples, 1, 1, image_init, num_lanes, trace)
+    ratios = {record["antenna"]: record for record in trace.ratios if record["iteration"] == 0}
+    missing = []
+
+    tie = ratios[TIE_ANTENNA]
+    shift = tie["e"] + 2
+    for part, value in zip("IQ", tie["C"]):
+        product = value * tie["recip"]
+        kept = product >> shift
+        if not (kept & 1 and product % (1 << shift) == 0 and not kept & 2):
+            missing.append(f"tie on {part}")
+
+    edge = ratios[EDGE_ANTENNA]
+    product = edge["C"][0] * edge["recip"]
+    if model.rne(product, edge["e"] + 3) != 32768 or product >> (edge["e"] + 3) != 32767:
+        missing.append("ratio rounded past 32767")
+
+    negative = [record["kind"] for record in trace.angles if record["input"][0] < 0]
+    print(f"corners: negative CORDIC x on {', '.join(negative) or 'none'}")
+    if not negative:
+        missing.append("negative CORDIC x")
+    if missing:
+        raise SystemExit(f"corners: not reached: {', '.join(missing)}")
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -199,7 +369,10 @@ def build_cases(directory, num_lanes):
     write_case(directory, "user1", user1, num_lanes)
 
     samples, image_init = extreme_frame(400)
-    results = write_case(directory, "extremes", [(2, 3, image_init, samples)], num_lanes)
+    corner_samples, corner_init = corner_frame(401)
+    check_corners(corner_samples, corner_init, num_lanes)
+    results = write_case(directory, "extremes", [(2, 3, image_init, samples),
+                                                 (1, 1, corner_init, corner_samples)], num_lanes)
     report_saturations(results[0].saturations)
 
     write_case(directory, "short", [(1, 1, zero, Uplink(500, 1, scale=0.1).samples)], num_lanes)
