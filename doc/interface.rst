@@ -152,10 +152,17 @@ Other                                  RO      Read as 0, writes ignored
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
 frame is restarted by ``sample_first``. FRAMES counts the frames that ended with their
-estimates and wraps at 2^16. IMAGE, CPE and SLOPE hold the values after the last update
-of the last frame. The channel estimates of a frame were formed with the phases before
-its last update. Values of users beyond the frame's count are those of the start of the
-frame (zero phases).
+estimates and wraps at 2^16. A STATUS read returns the register as it stands at the
+clk_axi edge that takes the read, so a bit set by the block in the same clk_axi cycle
+shows in the next read.
+
+IMAGE, CPE and SLOPE hold the values after the last update of the last frame. At a
+frame handshake they return to the frame's start values (zero phases, IMAGE_INIT),
+one clk cycle after the handshake. The channel estimates of a frame were formed with
+the phases before its last update. Values of users beyond the frame's count are those
+of the start of the frame (zero phases). An abort stops the pass in progress at once;
+an update that has already started completes and its values show in these registers,
+and an update that has not started when the abort is taken is not run.
 
 5.4 Requests that meet
 ----------------------
@@ -169,6 +176,8 @@ Case                                                 Outcome
 Read and write of one address in the same cycle      Both are taken; the read returns the value before the write
 Write of 1 to a status bit as the block sets it      The bit stays set
 Write to CONTROL or IMAGE_INIT during a frame        Stored at once, used from the next frame handshake
+Write to IMAGE_INIT at the frame handshake edge      Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
+Write to CONTROL at the frame handshake edge         Taken by the next frame (CONTROL is read at the handshake)
 Read of IMAGE, CPE or SLOPE as an update stores it   Returns the old or the new value, never a mix of bits
 Write address before write data, or the reverse      The slave waits for both; the order is free
 New read while a read response is pending            Not taken until the response is accepted
