@@ -27,7 +27,8 @@ set block [ord::get_db_block]
 set trunk_layers {M5 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 
-# M2 holds the rails and most pin access, so it gives up the most
+# M2 holds the rails and most pin access, so it gives up the most capacity.
+
 # layer  adjustment
 set route_adjustments {
     M2     0.45
