@@ -32,6 +32,7 @@ export PLATFORM_DIR
 all: synth
 
 include tools/tools.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -75,8 +76,12 @@ bench:
 
 ci: bench place eqcheck early check
 
+# The project's own checks run whatever the verdict, and any failure fails
 signoff: final gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	rm -f $(BUILD)/signoff.failed
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k check stage_slack slvt_share scan_shift || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
 
 clean:
 	rm -rf $(BUILD) build/signoff/bench build/signoff/early

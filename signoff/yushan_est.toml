@@ -52,8 +52,21 @@ from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func"]
 reason = "outside resets, each taken through a two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops are chain links and load through their scan muxes"
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access is answered OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register file grants every access, whatever its protection type"
