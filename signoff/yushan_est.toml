@@ -40,7 +40,7 @@ model = ["tb/fakeram7_256x256.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "chains are stitched after placement, and the test enables of inferred clock gates are joined to test_mode then"
+reason = "chains are stitched after placement, and test_mode also opens the clock gates that synthesis infers"
 
 # ----------------------------------------------------------------------------
 # Resets
