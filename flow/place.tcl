@@ -20,6 +20,10 @@ set block [ord::get_db_block]
 # trees, and keeps every register at 32 loads or fewer.
 set_max_fanout $max_fanout [current_design]
 
+# Every port that switches meets a buffer of its own, so the parent's load
+# and driver see one known cell.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 
