@@ -3,13 +3,18 @@
 # Sign-off configuration of yushan_est
 # ----------------------------------------------------------------------------
 
-include = "signoff/yushan_est.limits.toml"
+# The bump feed points are written by flow/power_sources.tcl
+include = ["signoff/yushan_est.limits.toml", "signoff/yushan_est.sources.toml"]
 design  = "design.json"
 
+# Another build folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build/yushan_est"
+
 [files]
-synth = "build/yushan_est/synth/yushan_est.v"
-def   = "build/yushan_est/final/yushan_est.def"
-gds   = "build/yushan_est/final/yushan_est.gds"
+synth = "$build/synth/yushan_est.v"
+def   = "$build/final/yushan_est.def"
+gds   = "$build/final/yushan_est.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
