@@ -49,3 +49,28 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	test "$$(tail -n 1 $(SCAN_DIR)/sim.log)" = "SCAN PASS"
 
 $(BUILD)/scan_chains.tsv: $(BUILD)/5_scan_stitch.odb ;
+
+# ----------------------------------------------------------------------------
+# Clock tree, four-state run and bump feed points
+# ----------------------------------------------------------------------------
+
+.PHONY: clock four_state sources
+
+# Insertion delay and skew per domain, and the offset of the two means
+clock: $(BUILD)/9_final.odb
+	mkdir -p $(CHECK_LOGS)
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/clock_report.tcl > $(CHECK_LOGS)/clock_report.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/clock_report.log; exit 1; }
+	grep -E 'PASS|FAIL|ps' $(CHECK_LOGS)/clock_report.log | tail -12
+
+# No control output unknown after reset, in the simulator's four states
+four_state:
+	tools/four_state.sh 1
+
+# The IR-drop feed of the sign-off configuration, from the final database's
+# M9 straps
+sources: $(BUILD)/9_final.odb
+	mkdir -p $(CHECK_LOGS)
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/power_sources.tcl > $(CHECK_LOGS)/power_sources.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/power_sources.log; exit 1; }
+	grep -E 'bumps|wrote' $(CHECK_LOGS)/power_sources.log
