@@ -28,7 +28,7 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: eqcheck early bench check ci signoff clean FORCE
+.PHONY: eqcheck early bench check ci signoff record clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -72,7 +72,7 @@ early: $(EARLY_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out build/signoff/early
 
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: bench place eqcheck early check
 
@@ -80,8 +80,12 @@ ci: bench place eqcheck early check
 signoff: final gds
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || touch $(BUILD)/signoff.failed
-	$(MAKE) -k check stage_slack slvt_share scan_shift || touch $(BUILD)/signoff.failed
+	$(MAKE) -k check stage_slack slvt_share scan_shift clock four_state || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
+
+# Renews runs/signoff.csv from a whole run, outside CI
+record: final gds
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
 
 clean:
 	rm -rf $(BUILD) build/signoff/bench build/signoff/early
