@@ -29,5 +29,5 @@ foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 
-save_image -width 800 {*}$options $image_file
+save_image -width [flow_env IMAGE_WIDTH 480] {*}$options $image_file
 puts "wrote $image_file"

@@ -1,0 +1,70 @@
+=====================================
+Yushan-EST Runs
+=====================================
+
+1. Run table
+============
+
+Each run that decided something is listed in the following table, with its record.
+Slack is the worst at the slow corner (setup) and the fast corner (hold), in ps.
+Overflow is global-route overflow in gcell edges short of tracks, and DRC is the
+detailed router's violation count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - 083243b, lanes 1 to 3
+     - Synthesis
+     - +22 / +22 / 0 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 52,832 / 66,378 / 79,840 cells
+     - `01_lanes.rst`_
+   * - 2
+     - eaa053b, two lanes
+     - Placement
+     - +28.7
+     - 0
+     - n/a
+     - 6 edges over 100%, 0 short
+     - n/a
+     - 53.4% utilization
+     - `02_first_placement.rst`_
+   * - 3
+     - 1acaf5f, one lane
+     - Routed, whole sign-off
+     - +36.0
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 59,634 cells, 54.1%
+     - `03_first_signoff.rst`_
+   * - 4
+     - 5b92e21, one lane
+     - Routed, whole sign-off
+     - RESULT4_WNS
+     - 0
+     - RESULT4_HOLD
+     - 0
+     - 0
+     - RESULT4_AREA
+     - `04_port_buffers.rst`_
+
+.. _01_lanes.rst: 01_lanes.rst
+.. _02_first_placement.rst: 02_first_placement.rst
+.. _03_first_signoff.rst: 03_first_signoff.rst
+.. _04_port_buffers.rst: 04_port_buffers.rst
