@@ -74,3 +74,15 @@ sources: $(BUILD)/9_final.odb
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/power_sources.tcl > $(CHECK_LOGS)/power_sources.log 2>&1 \
 	  || { tail -20 $(CHECK_LOGS)/power_sources.log; exit 1; }
 	grep -E 'bumps|wrote' $(CHECK_LOGS)/power_sources.log
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: image
+
+# The README's picture, from the final DEF
+image: $(BUILD)/final/yushan_est.def
+	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/doc/images/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl > $(CHECK_LOGS)/image.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/image.log; exit 1; }
