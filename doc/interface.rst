@@ -10,38 +10,38 @@ logic in front of the first flip-flop, and every output leaves a register. Ports
 driven by a BUFx4_ASAP7_75t_L and load 4 fF. The ports are listed in the following
 table, with the edge of the block on which each sits.
 
-=====================  =====  =====  ======  =========================================
-Port                   Dir    Width  Edge    Description
-=====================  =====  =====  ======  =========================================
-clk                    in     1      South   Main clock, 1.0625 GHz
-rst_n                  in     1      South   Block reset, active low
-s_axi_aresetn          in     1      South   AXI4-Lite reset, active low
-sample_valid           in     1      West    Sample beat valid
-sample_ready           out    1      West    Sample beat ready
-sample_first           in     1      West    First beat of a frame
-sample_data            in     128    West    Four antennas, antenna a in bits 32a+31:32a, I upper
-frame_valid            in     1      South   Frame request valid
-frame_ready            out    1      South   Frame request ready, high only while idle
-frame_users            in     3      South   Users of the frame
-frame_abort            in     1      South   Abandon the current frame
-frame_done             out    1      South   The frame's last estimate was accepted
-est_valid              out    1      East    Estimate beat valid
-est_ready              in     1      East    Estimate beat ready
-est_data               out    256    East    One channel or residual word
-est_user               out    2      East    User of a channel word, 0 on residual words
-est_resid              out    1      East    Residual word
-est_last               out    1      East    Last beat of the frame
-s_axi_aw*              in/out        South   awvalid, awready, awaddr[11:0], awprot[2:0]
-s_axi_w*               in/out        South   wvalid, wready, wdata[31:0], wstrb[3:0]
-s_axi_b*               in/out        South   bvalid, bready, bresp[1:0]
-s_axi_ar*              in/out        South   arvalid, arready, araddr[11:0], arprot[2:0]
-s_axi_r*               in/out        South   rvalid, rready, rdata[31:0], rresp[1:0]
-axi_phase              out    1      South   Phase of the divided clock
-test_mode              in     1      South   Test mode
-scan_en                in     1      South   Scan shift enable
-scan_in                in     8      South   Scan chain inputs
-scan_out               out    8      South   Scan chain outputs
-=====================  =====  =====  ======  =========================================
+=============  ======  =====  =====  ====================================================
+Port           Dir     Width  Edge   Description
+=============  ======  =====  =====  ====================================================
+clk            in      1      South  Main clock, 1.0625 GHz
+rst_n          in      1      South  Block reset, active low
+s_axi_aresetn  in      1      South  AXI4-Lite reset, active low
+sample_valid   in      1      West   Sample beat valid
+sample_ready   out     1      West   Sample beat ready
+sample_first   in      1      West   First beat of a frame
+sample_data    in      128    West   Four antennas, antenna a in bits 32a+31:32a, I upper
+frame_valid    in      1      South  Frame request valid
+frame_ready    out     1      South  Frame request ready, high only while idle
+frame_users    in      3      South  Users of the frame
+frame_abort    in      1      South  Abandon the current frame
+frame_done     out     1      South  The frame's last estimate was accepted
+est_valid      out     1      East   Estimate beat valid
+est_ready      in      1      East   Estimate beat ready
+est_data       out     256    East   One channel or residual word
+est_user       out     2      East   User of a channel word, 0 on residual words
+est_resid      out     1      East   Residual word
+est_last       out     1      East   Last beat of the frame
+s_axi_aw*      in/out  -      South  awvalid, awready, awaddr[11:0], awprot[2:0]
+s_axi_w*       in/out  -      South  wvalid, wready, wdata[31:0], wstrb[3:0]
+s_axi_b*       in/out  -      South  bvalid, bready, bresp[1:0]
+s_axi_ar*      in/out  -      South  arvalid, arready, araddr[11:0], arprot[2:0]
+s_axi_r*       in/out  -      South  rvalid, rready, rdata[31:0], rresp[1:0]
+axi_phase      out     1      South  Phase of the divided clock
+test_mode      in      1      South  Test mode
+scan_en        in      1      South  Scan shift enable
+scan_in        in      8      South  Scan chain inputs
+scan_out       out     8      South  Scan chain outputs
+=============  ======  =====  =====  ====================================================
 
 1.1 Timing budgets
 ------------------
@@ -49,13 +49,13 @@ scan_out               out    8      South   Scan chain outputs
 The budgets below count from the mean clock arrival at the block's registers. The FFT
 and the detector share the block's clock tree with no skew budget at the edge.
 
-=============================================  ========  ========  =====================
-Ports                                          Input     Output    Clock
-=============================================  ========  ========  =====================
-sample_*, frame_*, est_*, axi_phase            380 ps    420 ps    clk
-s_axi_*                                        940 ps    940 ps    clk_axi (see 5.2)
-All ports in shift mode                        2.0 ns    2.0 ns    clk at 200 MHz
-=============================================  ========  ========  =====================
+===================================  ======  ======  =================
+Ports                                Input   Output  Clock
+===================================  ======  ======  =================
+sample_*, frame_*, est_*, axi_phase  380 ps  420 ps  clk
+s_axi_*                              940 ps  940 ps  clk_axi (see 5.2)
+All ports in shift mode              2.0 ns  2.0 ns  clk at 200 MHz
+===================================  ======  ======  =================
 
 2. Frame control
 ================
@@ -99,12 +99,12 @@ is accepted. ``est_ready`` may change in any cycle.
 
 The beats of a frame with U users come in the following order.
 
-=========================  ========  =========  ==========  ============
-Beats                      est_user  est_resid  est_last    Content
-=========================  ========  =========  ==========  ============
-242 u to 242 u + 241       u         0          0           Channel of user u, pairs 0 to 241
-242 U to 242 U + 241       0         1          1 on last   Image residual, pairs 0 to 241
-=========================  ========  =========  ==========  ============
+====================  ========  =========  =========  =================================
+Beats                 est_user  est_resid  est_last   Content
+====================  ========  =========  =========  =================================
+242 u to 242 u + 241  u         0          0          Channel of user u, pairs 0 to 241
+242 U to 242 U + 241  0         1          1 on last  Image residual, pairs 0 to 241
+====================  ========  =========  =========  =================================
 
 A word holds tone pair p on the four antennas. Bits 32(4t + a) + 31 to 32(4t + a) hold
 tone t of the pair on antenna a, I upper and Q lower. Channel words are H of the
@@ -136,18 +136,18 @@ the block's registers, which the clock tree places within 30 ps of clk's mean ar
 
 The registers are listed in the following table. Offsets are in bytes.
 
-=========================  ==========  ======  =================================================
-Offset                     Name        Access  Fields
-=========================  ==========  ======  =================================================
-0x000                      ID          RO      [31:16] 0x5945, [15:8] version 0x01, [1:0] NUM_LANES
-0x004                      CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
-0x008                      STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO)
-0x010 + 4a                 IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset 0
-0x020 + 4a                 IMAGE       RO      Antenna a's last image coefficient, I upper, Q lower
-0x040 + 0x20 u + 4 s       CPE         RO      [23:0] user u's last common phase of symbol s
-0x050 + 0x20 u             SLOPE       RO      [23:0] user u's last phase step per tone
-Other                                  RO      Read as 0, writes ignored
-=========================  ==========  ======  =================================================
+====================  ==========  ======  ========================================================================================
+Offset                Name        Access  Fields
+====================  ==========  ======  ========================================================================================
+0x000                 ID          RO      [31:16] 0x5945, [15:8] version 0x01, [1:0] NUM_LANES
+0x004                 CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
+0x008                 STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO)
+0x010 + 4a            IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset 0
+0x020 + 4a            IMAGE       RO      Antenna a's last image coefficient, I upper, Q lower
+0x040 + 0x20 u + 4 s  CPE         RO      [23:0] user u's last common phase of symbol s
+0x050 + 0x20 u        SLOPE       RO      [23:0] user u's last phase step per tone
+Other                 (none)      RO      Read as 0, writes ignored
+====================  ==========  ======  ========================================================================================
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
@@ -170,20 +170,20 @@ and an update that has not started when the abort is taken is not run.
 The outcome of every case in which requests meet on one register or resource is given
 in the following table.
 
-===================================================  ================================================
-Case                                                 Outcome
-===================================================  ================================================
-Read and write of one address in the same cycle      Both are taken; the read returns the value before the write
-Write of 1 to a status bit as the block sets it      The bit stays set
-Write to CONTROL or IMAGE_INIT during a frame        Stored at once, used from the next frame handshake
-Write to IMAGE_INIT at the frame handshake edge      Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
-Write to CONTROL at the frame handshake edge         Taken by the next frame (CONTROL is read at the handshake)
-Read of IMAGE, CPE or SLOPE as an update stores it   Returns the old or the new value, never a mix of bits
-Write address before write data, or the reverse      The slave waits for both; the order is free
-New read while a read response is pending            Not taken until the response is accepted
-New write while a write response is pending          Not taken until the response is accepted
-Byte strobes                                         Honoured per byte on RW registers
-===================================================  ================================================
+==================================================  ==========================================================================
+Case                                                Outcome
+==================================================  ==========================================================================
+Read and write of one address in the same cycle     Both are taken; the read returns the value before the write
+Write of 1 to a status bit as the block sets it     The bit stays set
+Write to CONTROL or IMAGE_INIT during a frame       Stored at once, used from the next frame handshake
+Write to IMAGE_INIT at the frame handshake edge     Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
+Write to CONTROL at the frame handshake edge        Taken by the next frame (CONTROL is read at the handshake)
+Read of IMAGE, CPE or SLOPE as an update stores it  Returns the old or the new value, never a mix of bits
+Write address before write data, or the reverse     The slave waits for both; the order is free
+New read while a read response is pending           Not taken until the response is accepted
+New write while a write response is pending         Not taken until the response is accepted
+Byte strobes                                        Honoured per byte on RW registers
+==================================================  ==========================================================================
 
 6. Resets at the ports
 ======================
@@ -196,13 +196,13 @@ are 0. During the clk_axi reset (from ``s_axi_aresetn``, and also during the clk
 
 The effect of each reset is given in the following table.
 
-=====================  =======================================================================
-Reset                  Effect
-=====================  =======================================================================
-rst_n                  Whole block: frame aborted without status, streams stopped, offsets and image coefficients cleared, AXI slave and registers at reset values
-s_axi_aresetn          AXI slave and registers at reset values; a pending AXI response is dropped; the frame in progress and the clk domain's results continue
-Both                   As rst_n
-=====================  =======================================================================
+=============  ===========================================================================================================================================
+Reset          Effect
+=============  ===========================================================================================================================================
+rst_n          Whole block: frame aborted without status, streams stopped, offsets and image coefficients cleared, AXI slave and registers at reset values
+s_axi_aresetn  AXI slave and registers at reset values; a pending AXI response is dropped; the frame in progress and the clk domain's results continue
+Both           As rst_n
+=============  ===========================================================================================================================================
 
 The minimum low time is eight clk cycles for ``rst_n`` and four clk_axi cycles (eight
 clk cycles) for ``s_axi_aresetn``. Each reset acts from the second clock edge of its

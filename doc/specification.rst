@@ -29,15 +29,15 @@ counted 52,832 cells with one lane, 66,378 with two and 79,840 with three, so on
 comes nearest the 50,000-cell target and is the value built. A frame with more users
 than lanes takes one more pass per iteration for each further user.
 
-=============  =======  ===============================================
-Parameter      Value    Meaning
-=============  =======  ===============================================
-NUM_LANES      1        User lanes, one user each per pass (1 to 3 allowed)
-Antennas       4        Receive antennas, one sample SRAM each
-Users          1 to 4   Users of a frame, one channel SRAM each
-Symbols        4        EHT-LTF symbols of a frame
-Tones          484      Tones -244 to -3 and 3 to 244
-=============  =======  ===============================================
+=========  ======  ===================================================
+Parameter  Value   Meaning
+=========  ======  ===================================================
+NUM_LANES  1       User lanes, one user each per pass (1 to 3 allowed)
+Antennas   4       Receive antennas, one sample SRAM each
+Users      1 to 4  Users of a frame, one channel SRAM each
+Symbols    4       EHT-LTF symbols of a frame
+Tones      484     Tones -244 to -3 and 3 to 244
+=========  ======  ===================================================
 
 2. Units and data flow
 ======================
@@ -45,23 +45,23 @@ Tones          484      Tones -244 to -3 and 3 to 244
 The block is a single pipeline fed from four sample SRAMs. The units are listed in the
 following table in data-flow order.
 
-=================  =====================================================================
-Module             Function
-=================  =====================================================================
-sample_ingest      Packs sample beats into 256-bit words and writes the sample SRAMs
-sample_reader      Fills a pair buffer per antenna and issues one sample and its mirror per cycle
-image_comp         Subtracts the image coefficient times the conjugate mirror sample
-user_lane          Rotates by the user's phase, combines the symbols with the P-matrix signs
-tone_estimator     Writes channel or residual words and forms the correlations
-update_unit        CORDIC phase errors, reciprocal image ratio, new offsets and coefficients
-sequencer          Frame control, passes, iterations, read-out
-est_stream         Reads the channel and residual SRAMs into the estimate stream
-axi_regs           AXI4-Lite slave and registers on the divided clock
-sram_256x256       SRAM wrapper
-clock_gate         Clock-gate wrapper (integrated clock gate with test enable)
-clock_divider      Divide-by-two clock gate and phase register
-reset_sync         Two-stage reset synchronizer
-=================  =====================================================================
+==============  ==============================================================================
+Module          Function
+==============  ==============================================================================
+sample_ingest   Packs sample beats into 256-bit words and writes the sample SRAMs
+sample_reader   Fills a pair buffer per antenna and issues one sample and its mirror per cycle
+image_comp      Subtracts the image coefficient times the conjugate mirror sample
+user_lane       Rotates by the user's phase, combines the symbols with the P-matrix signs
+tone_estimator  Writes channel or residual words and forms the correlations
+update_unit     CORDIC phase errors, reciprocal image ratio, new offsets and coefficients
+sequencer       Frame control, passes, iterations, read-out
+est_stream      Reads the channel and residual SRAMs into the estimate stream
+axi_regs        AXI4-Lite slave and registers on the divided clock
+sram_256x256    SRAM wrapper
+clock_gate      Clock-gate wrapper (integrated clock gate with test enable)
+clock_divider   Divide-by-two clock gate and phase register
+reset_sync      Two-stage reset synchronizer
+==============  ==============================================================================
 
 There is one ``user_lane`` and one ``tone_estimator`` per lane, and one more
 ``tone_estimator`` for the image residual.
@@ -138,15 +138,15 @@ wrap. The reciprocal is 18-bit. Every multiply rounds half to even and saturates
 
 The following operators are used throughout.
 
-=================  ===========================================================
-Operator           Definition
-=================  ===========================================================
-rne(x, k)          x / 2^k rounded to the nearest integer, ties to even
-sat(x, w)          x clamped to -2^(w-1) .. 2^(w-1) - 1
-rs(x, k, w)        sat(rne(x, k), w)
-a x b (complex)    I = aI bI - aQ bQ, Q = aI bQ + aQ bI, exact before rs
-conj(a)            (aI, -aQ), exact
-=================  ===========================================================
+===============  =====================================================
+Operator         Definition
+===============  =====================================================
+rne(x, k)        x / 2^k rounded to the nearest integer, ties to even
+sat(x, w)        x clamped to -2^(w-1) .. 2^(w-1) - 1
+rs(x, k, w)      sat(rne(x, k), w)
+a x b (complex)  I = aI bI - aQ bQ, Q = aI bQ + aQ bI, exact before rs
+conj(a)          (aI, -aQ), exact
+===============  =====================================================
 
 3.2 P matrix
 ------------
@@ -154,14 +154,14 @@ conj(a)            (aI, -aQ), exact
 User u takes row u of the 4 x 4 EHT-LTF P matrix of IEEE 802.11, one spatial stream per
 user. Only the signs matter, and they are given in the following table.
 
-======  ========  ========  ========  ========
-User    Symbol 0  Symbol 1  Symbol 2  Symbol 3
-======  ========  ========  ========  ========
-0       +1        -1        +1        +1
-1       +1        +1        -1        +1
-2       +1        +1        +1        -1
-3       -1        +1        +1        +1
-======  ========  ========  ========  ========
+====  ========  ========  ========  ========
+User  Symbol 0  Symbol 1  Symbol 2  Symbol 3
+====  ========  ========  ========  ========
+0     +1        -1        +1        +1
+1     +1        +1        -1        +1
+2     +1        +1        +1        -1
+3     -1        +1        +1        +1
+====  ========  ========  ========  ========
 
 3.3 Sine and cosine table
 -------------------------
@@ -170,14 +170,14 @@ A quarter-wave table holds Q[m] = round(32767 sin(2 pi m / 1024)) for m = 0 to 2
 rounded half to even. A phase theta addresses it with idx = ((theta + 2^13) >> 14) mod
 1024, quadrant q = idx >> 8 and m = idx mod 256.
 
-=========  ==========  ==========
-Quadrant   sin         cos
-=========  ==========  ==========
-0          Q[m]        Q[256 - m]
-1          Q[256 - m]  -Q[m]
-2          -Q[m]       -Q[256 - m]
-3          -Q[256 - m] Q[m]
-=========  ==========  ==========
+========  ===========  ===========
+Quadrant  sin          cos
+========  ===========  ===========
+0         Q[m]         Q[256 - m]
+1         Q[256 - m]   -Q[m]
+2         -Q[m]        -Q[256 - m]
+3         -Q[256 - m]  Q[m]
+========  ===========  ===========
 
 3.4 Image compensation
 ----------------------
@@ -298,19 +298,19 @@ assertion in the RTL checks this on every word.
 
 The stages are allocated as in the following table.
 
-=======  ============================================================  ================
-Edge     Register loaded                                               Unit
-=======  ============================================================  ================
-0        Issue register: sample, mirror, antenna, tone, symbol, pair   sample_reader
-1        Operand copies for the image multiplier and the lanes         sample_reader
-2 to 5   Image multiply, rounding, saturation, subtract                image_comp
-6        Per-lane copies of z, residual copies of z and the mirror     image_comp
-7 to 10  Rotation multiply by sine and cosine, rounding, saturation    user_lane
-11       Symbol combine with the P-matrix sign                         user_lane
-12       Combine rounding and saturation                               user_lane
-13 to 17 Correlation operands, word assembly, write registers          tone_estimator
-18       Word captured by the SRAM                                     SRAM
-=======  ============================================================  ================
+========  ===========================================================  ==============
+Edge      Register loaded                                              Unit
+========  ===========================================================  ==============
+0         Issue register: sample, mirror, antenna, tone, symbol, pair  sample_reader
+1         Operand copies for the image multiplier and the lanes        sample_reader
+2 to 5    Image multiply, rounding, saturation, subtract               image_comp
+6         Per-lane copies of z, residual copies of z and the mirror    image_comp
+7 to 10   Rotation multiply by sine and cosine, rounding, saturation   user_lane
+11        Symbol combine with the P-matrix sign                        user_lane
+12        Combine rounding and saturation                              user_lane
+13 to 17  Correlation operands, word assembly, write registers         tone_estimator
+18        Word captured by the SRAM                                    SRAM
+========  ===========================================================  ==============
 
 The residual path multiplies z by the mirror at edges 7 to 10, sums the symbols at 11
 and rounds at 12, and then shares the word path. The lane's phase path runs from the
@@ -337,24 +337,26 @@ lies on a one-cycle path and no pipeline register drives more than 32 loads.
 An iteration whose users the lanes cover takes at most 7,800 cycles, counted from the
 first sample issue of one iteration to the first issue of the next. Of these, 7,744
 issue samples and 18 drain the pipeline. The rest is the update, given cycle by cycle in
-the following table (cycles after the last issue of the pass, for NUM_LANES = 2 as the
-plan allocated it; with one lane the update ends earlier, as the angles are five).
+the following table for NUM_LANES = 1, in cycles after the last issue of a pass.
 
-=========  ==================================================================
-Cycle      Event
-=========  ==================================================================
-0          Last sample issued, reader primes the next pass's pair buffers
-18         Last word written
-18 to 20   Last correlation terms reach the accumulators
-21         Update starts: ten angles and four ratios issued back to back
-21 to 38   CORDIC and reciprocal pipelines
-39         New phases and coefficients stored, register copies loaded
-40 to 41   Lanes form -244 x slope, sequencer starts the next pass
-=========  ==================================================================
+========  ====================================================================
+Cycle     Event
+========  ====================================================================
+0         Last sample issued; the reader starts priming the next pass's buffers
+18        Last channel and residual words written
+20        Last correlation terms in the accumulators
+21        Update starts: five angles and eight ratio parts issued back to back
+21 to 38  CORDIC (an angle is stored 8 cycles after its issue) and ratio path
+38        Last ratio part stored, register copies loaded into the lane and image compensation
+39        Sequencer starts the next pass
+40        First issue of the next pass
+========  ====================================================================
 
-The figures in this table are the plan's allocation. The RTL's own count is measured by
-the testbench's workload run, which prints it as ``FIGURE iteration_cycles``, and the
-measured value is recorded in the README.
+The next pass therefore starts 7,783 cycles after the first issue of the one before,
+which is the iteration time when the lane covers the frame's users, 17 below the bound. Each further lane adds five angles,
+and with them five cycles, once the angles outlast the ratio path (two lanes: 18 cycles
+from start to copies, three lanes: 23). The testbench's workload run measures the
+iteration from the ports and prints it as ``FIGURE iteration_cycles``.
 
 6. Clocks, resets and modes
 ===========================
@@ -364,12 +366,12 @@ measured value is recorded in the README.
 
 The clocks are given in the following table.
 
-=========  ===============================  ===================  ===========================
-Clock      Source                           Frequency            Period constrained
-=========  ===============================  ===================  ===========================
-clk        Port                             1.0625 GHz           941.17 ps
-clk_axi    Clock-gate output of the divider 531.25 MHz           1882.34 ps
-=========  ===============================  ===================  ===========================
+=======  ================================  ==========  ==================
+Clock    Source                            Frequency   Period constrained
+=======  ================================  ==========  ==================
+clk      Port                              1.0625 GHz  941.17 ps
+clk_axi  Clock-gate output of the divider  531.25 MHz  1882.34 ps
+=======  ================================  ==========  ==================
 
 The divider is an integrated clock gate with enable ``phase | reset`` and test enable
 ``test_mode``. The phase register toggles on every clk edge, so clk_axi rises at every

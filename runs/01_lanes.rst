@@ -6,13 +6,13 @@ The whole RTL at commit 083243b was synthesized at 941.17 ps on the slow corner,
 for each lane count that the plan accepts, with the package's NUM_LANES changed in a
 scratch copy. The synthesis estimate of the layout gave these figures.
 
-=========  ======  =========  ============  ===================
-NUM_LANES  Cells   Registers  Area (um2)    Estimated slack
-=========  ======  =========  ============  ===================
-1          52,832  10,422     32,445        +22 ps
-2          66,378  12,564     34,455        +22 ps
-3          79,840  14,698     36,411        0 ps
-=========  ======  =========  ============  ===================
+=========  ======  =========  ==========  ===============
+NUM_LANES  Cells   Registers  Area (um2)  Estimated slack
+=========  ======  =========  ==========  ===============
+1          52,832  10,422     32,445      +22 ps
+2          66,378  12,564     34,455      +22 ps
+3          79,840  14,698     36,411      0 ps
+=========  ======  =========  ==========  ===============
 
 The plan expected about 55,000 cells with two lanes. The datapath came out larger
 (image compensation, the lane and its estimator about 18,500 cells against 11,000

@@ -9,14 +9,14 @@ and placement at commit eaa053b, with 8 threads. The core came out at 296.3 by
 
 Timing at the slow corner with ideal clocks was read after each step.
 
-==========================  ===========  =======
+==========================  ===========  ===
 Step                        Worst setup  TNS
-==========================  ===========  =======
+==========================  ===========  ===
 Global placement            -13.2 ps     < 0
-Placement, repair_design     -22.9 ps     < 0
+Placement, repair_design    -22.9 ps     < 0
 Placement, repair_timing    +28.7 ps     0
 Global routes of placement  +34.5 ps     0
-==========================  ===========  =======
+==========================  ===========  ===
 
 The worst paths before repair were all arithmetic partial products: image
 compensation's mirror operand into the residual estimator's product register, the

@@ -11,18 +11,18 @@ branches), mutants (28 of 30, 15 of 20 in control), gatesim, equiv, rtl, structu
 crossings, slack, clocks, routing, drc, lvs and ir. The main figures are given in the
 following table.
 
-==========================  ===========================
-Figure                      Value
-==========================  ===========================
-Setup slack, func SS        +36.0 ps
-Hold slack, func FF         +0.9 ps
-Clock latency, skew         203.6 ps, 26.9 ps
-Port skew                   12.5 ps
-Placed cells, utilization   59,634, 54.1%
-Router violations, DRC      0, 0
-Power (workload)            87.9 mW, 63.2 mW of it the SRAMs' 4 mW each
-IR drop                     0.615%
-==========================  ===========================
+=========================  ===========================================
+Figure                     Value
+=========================  ===========================================
+Setup slack, func SS       +36.0 ps
+Hold slack, func FF        +0.9 ps
+Clock latency, skew        203.6 ps, 26.9 ps
+Port skew                  12.5 ps
+Placed cells, utilization  59,634, 54.1%
+Router violations, DRC     0, 0
+Power (workload)           87.9 mW, 63.2 mW of it the SRAMs' 4 mW each
+IR drop                    0.615%
+=========================  ===========================================
 
 The failures were these lines of the report::
 

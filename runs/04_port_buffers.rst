@@ -20,17 +20,17 @@ same database.
 
 The figures of runs 3 and 4 are given in the following table.
 
-=====================================  =================  =================
-Figure                                 Run 3              Run 4
-=====================================  =================  =================
-electrical, port buffers               177 ports unbuffered  pass (213 input, 310 output buffers)
-Setup slack, func SS                   +36.0 ps           +36.8 ps
-Hold slack, worst corner               +0.9 ps (FF)       +11.2 ps (FF)
-Clock latency, skew (sign-off)         203.6, 26.9 ps     205.1, 25.7 ps
-Placed cells, utilization              59,634, 54.1%      59,859, 54.1%
-IR drop                                0.615% (all straps)  1.25% (bumps)
-Router violations, DRC                 0, 0               0, 0
-=====================================  =================  =================
+==============================  =======================  =======================
+Figure                          Run 3                    Run 4
+==============================  =======================  =======================
+electrical, port buffers        177 ports unbuffered     pass (523 port buffers)
+Setup slack, func SS            +36.0 ps                 +36.8 ps
+Hold slack, worst corner        +0.9 ps (FF)             +11.2 ps (FF)
+Clock latency, skew (sign-off)  203.6, 26.9 ps           205.1, 25.7 ps
+Placed cells, utilization       59,634, 54.1%            59,859, 54.1%
+IR drop                         0.615% (every M9 strap)  1.25% (bump model)
+Router violations, DRC          0, 0                     0, 0
+==============================  =======================  =======================
 
 Hold improved because the port buffers add delay on the input paths that set the
 worst hold in run 3 (``u_sample_ingest.beat_data`` from its port).
@@ -42,17 +42,17 @@ The outline that 53% starting utilization at 1.3:1 gives was derived by
 flow/floorplan.tcl from the synthesized netlist, as the following table shows. It is
 frozen with the RTL at commit 5b92e21.
 
-==========================  =============================
-Item                        Value
-==========================  =============================
-Standard cells              52,712 cells, 7,675.8 um2
-Scan growth                 10,422 flip-flops, 759.8 um2
-SRAMs                       9 x 33.25 x 84.00 um, 25,137.0 um2
-Sum                         33,572.6 um2
-Core at 53%                 63,344.5 um2
-Core                        287.82 x 221.40 um, 63,723 um2 (52.7% at the floorplan)
-Die                         292.14 x 225.72 um, 65,942 um2 (2.16 um margin)
-==========================  =============================
+==============  =======================================================
+Item            Value
+==============  =======================================================
+Standard cells  52,712 cells, 7,675.8 um2
+Scan growth     10,422 flip-flops, 759.8 um2
+SRAMs           9 x 33.25 x 84.00 um, 25,137.0 um2
+Sum             33,572.6 um2
+Core at 53%     63,344.5 um2
+Core            287.82 x 221.40 um, 63,723 um2 (52.7% at the floorplan)
+Die             292.14 x 225.72 um, 65,942 um2 (2.16 um margin)
+==============  =======================================================
 
 3. Own checks
 =============

@@ -55,13 +55,13 @@ detailed router's violation count.
      - `03_first_signoff.rst`_
    * - 4
      - 5b92e21, one lane
-     - Routed, whole sign-off
-     - RESULT4_WNS
+     - Routed, SIGNOFF PASS
+     - +36.8
      - 0
-     - RESULT4_HOLD
+     - +11.2
      - 0
      - 0
-     - RESULT4_AREA
+     - 59,859 cells, 54.1%
      - `04_port_buffers.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
