@@ -41,13 +41,15 @@ $(BUILD)/synth/yushan_est.v: $(BUILD)/stamps/synth.md5
 # eqcheck refuses links on its path and inputs in its own folder, so it runs
 # in the real folder with its inputs one level down
 EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIV_DONE  := $(EQCHECK_DIR)/pass
+STAMP_eqcheck = $(RTL) $(EQUIV_NETLIST) $(BUILD)/synth/yushan_est.v tools/eqcheck/yushan_est.yaml tools/eqcheck/drop_outputs.py
 
 $(EQCHECK_DIR)/pass: $(BUILD)/stamps/eqcheck.md5
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(GATESYN) ref --top yushan_est $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(RTL) > $(@D)/ref.log 2>&1 \
 	  || { tail -30 $(@D)/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_outputs.py $(EQCHECK_NETLIST) $(@D)/in/net.v yushan_est scan_out
+	python3 tools/eqcheck/drop_outputs.py $(EQUIV_NETLIST) $(@D)/in/net.v yushan_est scan_out
 	cp -r $(BUILD)/synth/hints $(@D)/in/hints
 	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|" \
 	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/yushan_est.yaml > $(@D)/job.yaml
