@@ -15,7 +15,7 @@ SIGNOFF      ?= signoff
 
 BUILD  := build/yushan_est
 CONFIG := signoff/yushan_est.toml
-EQCHECK_NETLIST := $(BUILD)/6_place.v
+EQUIV_NETLIST   := $(BUILD)/6_place.v
 EARLY_DEF       := $(BUILD)/6_place.def
 
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,7 +28,7 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: eqcheck early bench check ci signoff record clean FORCE
+.PHONY: equivalence early bench check ci signoff record clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -41,7 +41,6 @@ include tools/checks.mk
 # A stamp is rewritten only when the sums of its inputs change, so a stage is
 # redone for a change of content and never for a date alone
 STAMP_synth   = $(RTL) tools/synth.tcl tools/gate_test_enable.py constraints/clocks.sdc constraints/func.sdc
-STAMP_eqcheck = $(RTL) $(EQCHECK_NETLIST) $(BUILD)/synth/yushan_est.v tools/eqcheck/yushan_est.yaml tools/eqcheck/drop_outputs.py
 
 $(BUILD)/stamps/%.md5: $$(STAMP_$$*) FORCE
 	@mkdir -p $(@D)
@@ -66,7 +65,7 @@ route:        $(BUILD)/8_route.odb
 final:        $(BUILD)/9_final.odb
 gds:          $(BUILD)/final/yushan_est.gds
 
-eqcheck: $(EQCHECK_DIR)/pass
+equivalence: $(EQUIV_DONE)
 
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out build/signoff/early
@@ -74,7 +73,7 @@ early: $(EARLY_DEF)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench place eqcheck early check
+ci: bench place equivalence early check
 
 # The project's own checks run whatever the verdict, and any failure fails
 signoff: final gds

@@ -207,7 +207,7 @@ while {[llength $front]} {
 
 # Each SRAM gets its own buffer near its clock pin, fed from the ungated net
 # whose arrival plus the buffer's delay comes nearest the register mean less
-# the lead. The early clock gives the SRAM inputs hold margin at FF, and their
+# the planned advance. The early clock gives the SRAM inputs hold margin at FF, and their
 # paths have setup slack to spare.
 set arrivals    [register_arrivals slow]
 set clock_mean  [mean [dict values [dict get $arrivals clk]]]

@@ -58,7 +58,7 @@ Known limits, each written down where it applies:
   as black boxes by their LEF pins.
 - Sign-off's rtl check proves the final netlist against the RTL except 637 of 33,976
   compare points in the tone estimator's correlation, which rest on 20,000 random
-  cycles. eqcheck proves the placed netlist equal to the RTL in full.
+  cycles. The project's equivalence check proves the placed netlist equal to the RTL in full.
 - Seven mutants of the default draw survive, each worked through and found to change
   no port (doc/design_review.rst does not list them; the reasoning is in
   [runs/04_port_buffers.rst](runs/04_port_buffers.rst)).
