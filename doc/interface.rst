@@ -205,11 +205,22 @@ Both           As rst_n
 =============  ===========================================================================================================================================
 
 The minimum low time is eight clk cycles for ``rst_n`` and four clk_axi cycles (eight
-clk cycles) for ``s_axi_aresetn``. Each reset acts from the second clock edge of its
-domain after the input falls, and a port may be used in the first cycle after the reset
-has ended: from the third clk edge after ``rst_n`` rises (and the fifth clk_axi edge for
-the AXI4-Lite ports, since the clk_axi domain leaves reset two clk_axi cycles after the
-divider starts), and from the third clk_axi edge after ``s_axi_aresetn`` rises.
+clk cycles) for ``s_axi_aresetn``. Each reset input passes two synchronizer flip-flops,
+so a reset acts from the second edge of its domain's clock after the input falls and
+ends at the second edge after it rises. The readies can first rise at the following
+edges, counted from the rising reset input, and a request that a master holds across
+the reset is taken once they do.
+
+=====================  ======================================  ===============================
+Reset released         Ports                                   Readies can first rise at
+=====================  ======================================  ===============================
+rst_n                  frame, sample and estimate streams      Third clk edge
+rst_n                  AXI4-Lite                               Fifth clk_axi edge (eighth clk edge)
+s_axi_aresetn          AXI4-Lite                               Third clk_axi edge
+=====================  ======================================  ===============================
+
+After ``rst_n`` the divider passes the first two edges at the full rate and divides from
+the third, so the clk_axi reset ends two clk_axi cycles after the divider starts.
 
 7. Integration
 ==============
