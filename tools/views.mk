@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# views.mk
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS  := $(BUILD)/9_final.odb $(BUILD)/final/yushan_est.spef flow/views.tcl \
+                flow/settings.tcl constraints/clocks.sdc constraints/func.sdc
+
+VIEW_FILES := $(VIEWS_DIR)/yushan_est.lef $(VIEWS_DIR)/yushan_est.sdc \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/yushan_est_$(corner).lib)
+
+.PHONY: views
+
+# The GDS, netlist and SPEF stay in final/, beside the database
+views: $(VIEW_FILES) $(BUILD)/final/yushan_est.gds $(BUILD)/final/yushan_est.v
+	ls -l $(VIEW_FILES) $(addprefix $(BUILD)/final/yushan_est.,gds v spef)
+
+$(BUILD)/final/yushan_est.spef: $(BUILD)/9_final.odb ;
+
+# ----------------------------------------------------------------------------
+# Abstract and integration constraints
+# ----------------------------------------------------------------------------
+
+# Timed at the slow corner, whose mean clock arrival the port delays follow
+$(VIEWS_DIR)/yushan_est.lef: $(VIEW_INPUTS)
+	mkdir -p $(@D) $(BUILD)/logs
+	$(LAYOUT_ENV) VIEW_KIND=abstract VIEW_CORNER=slow \
+	  $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_abstract.log; exit 1; }
+
+$(VIEWS_DIR)/yushan_est.sdc: $(VIEWS_DIR)/yushan_est.lef ;
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# One session a corner, because with two corners loaded the fast view took
+# the slow corner's minimum period
+$(VIEWS_DIR)/yushan_est_%.lib: $(VIEW_INPUTS)
+	mkdir -p $(@D) $(BUILD)/logs
+	$(LAYOUT_ENV) VIEW_KIND=timing VIEW_CORNER=$* \
+	  $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
