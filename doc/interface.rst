@@ -230,3 +230,59 @@ the FFT and the detector, so the block edge has no skew budget and the port budg
 count from the mean clock arrival. A parent AXI4-Lite master runs on clk with a
 half-rate enable aligned by ``axi_phase``. The supply pins are the M9 straps, VDD and
 VSS. Signals use M1 to M7 only, and M8 and M9 carry power.
+
+7.1 Hand-off views
+------------------
+
+``make views`` writes the views of the routed block from its final database and
+extracted parasitics. They are listed in the following table, with their paths under
+the build folder.
+
+==========  ============================  ========================================================
+View        File                          Content
+==========  ============================  ========================================================
+Layout      final/yushan_est.gds          Standard cells and SRAMs merged under the routed design
+Netlist     final/yushan_est.v            Routed netlist without taps and fill
+Parasitics  final/yushan_est.spef         Extracted from the routed wires
+Abstract    views/yushan_est.lef          Pins, obstructions and supply pins
+Timing      views/yushan_est_CORNER.lib   One cell, ``yushan_est``, at each corner of section 7.2
+SDC         views/yushan_est.sdc          Functional mode as signed off
+==========  ============================  ========================================================
+
+The abstract is 292.14 by 225.72 um. Its signal pins lie on M4 on the west and east
+edges and on M5 on the south edge, on the edges that section 1 gives. M1 to M7 are
+closed beyond 10 um from the edge, and the M8 straps stand as obstructions. VDD and
+VSS are 1.6 um M9 straps running north to south, each net at a 10 um pitch, VSS from
+x = 3.86 um and VDD from x = 8.86 um.
+
+The timing views give every port's arcs and checks against ``clk``, and the block's
+own clock tree as the minimum and maximum tree delays of ``clk``. The AXI4-Lite ports
+are also timed against clk, because clk_axi is made inside the block, so their setup is
+checked over one clk period. The parent can give these paths two clk periods for
+setup, with hold checked at the launching edge, in the phase that ``axi_phase`` marks
+(section 5.2). The arcs carry no
+on-chip-variation derate and no input driver, so the parent applies its own 5% derate
+and its own drivers. Before the parent's clock tree is built, each corner's view should
+be read in a timing session of its own, because with several corners and ideal clocks
+the timer took the slow view's clock tree delay at every corner.
+
+The SDC holds the functional mode as the block was signed off, in ps and fF: clocks,
+margins, derates, port delays, the BUFx4_ASAP7_75t_L driver and the 4 fF load. Its port
+delays refer to the register clock pin whose arrival lies nearest the mean at the slow
+corner, which stands for the mean arrival of section 1.1.
+
+7.2 Corners
+-----------
+
+Each timing view is written in a session of its own from the same parasitics, at the
+corners in the following table. Each file's library is named after its corner
+(``yushan_est_slow`` and so on). The SRAM has a typical view only, which serves every
+corner.
+
+========  ==========  ======  ===========  ============================
+Corner    Cells       Supply  Temperature  File
+========  ==========  ======  ===========  ============================
+slow      SS          0.63 V  100 C        views/yushan_est_slow.lib
+typical   TT          0.70 V  25 C         views/yushan_est_typical.lib
+fast      FF          0.77 V  0 C          views/yushan_est_fast.lib
+========  ==========  ======  ===========  ============================
