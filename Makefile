@@ -33,6 +33,7 @@ all: synth
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/views.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -76,7 +77,7 @@ bench:
 ci: bench place equivalence early check
 
 # The project's own checks run whatever the verdict, and any failure fails
-signoff: final gds
+signoff: final gds views
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k check stage_slack slvt_share scan_shift clock four_state image || touch $(BUILD)/signoff.failed
