@@ -82,6 +82,9 @@ RTL, the early sign-off of the placed layout and the floorplan and scan target c
 `make signoff` rebuilds the design from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (clock tree, per-stage slack, SLVT share,
 scan shift simulation, four-state simulation, floorplan and scan targets).
+`make views` writes the hand-off views for chip integration (LEF, Liberty at the slow,
+typical and fast corners, SDC) into `build/yushan_est/views/`, beside the GDS, netlist
+and SPEF in `build/yushan_est/final/`; doc/interface.rst section 7 lists them.
 `make record` renews `runs/signoff.csv`. `build/` may be a link to a folder
 elsewhere and is never committed.
 
