@@ -351,6 +351,36 @@ def write_case(directory, name, frames, num_lanes):
     return results
 
 
+def write_update_case(directory, name, frame, num_lanes):
+    """Registers before and after the first pass's update of a frame."""
+    users, iterations, image_init, samples = frame
+    trace = model.Trace(samples=False)
+    result = model.run_frame(samples, users, iterations, image_init, num_lanes, trace)
+
+    before = model.FrameResult()
+    before.image = [tuple(value) for value in image_init]
+    after = model.FrameResult()
+    after.image = [tuple(value) for value in image_init]
+    for record in trace.angles:
+        if record["iteration"] == 0 and record["pass"] == 0:
+            if record["kind"] == "slope":
+                after.slope[record["user"]] = record["new"]
+            else:
+                after.cpe[record["user"]][int(record["kind"][3:])] = record["new"]
+    for record in trace.ratios:
+        if record["iteration"] == 0:
+            after.image[record["antenna"]] = record["new"]
+
+    # one pass of one iteration ends with the first update
+    if result.passes == 1 and model.clamp_iterations(iterations) == 1 and \
+            after.final_words() != result.final_words():
+        raise SystemExit(f"{name}: registers after the first update differ from the final ones")
+
+    words = before.final_words() + after.final_words()
+    write_lines(os.path.join(directory, name + ".update.hex"), [f"{word:08x}" for word in words],
+                f"{BANNER}, NUM_LANES {num_lanes}")
+
+
 def build_cases(directory, num_lanes):
     os.makedirs(directory, exist_ok=True)
     zero = [(0, 0)] * model.ANTENNAS
@@ -375,7 +405,9 @@ def build_cases(directory, num_lanes):
                                                  (1, 1, corner_init, corner_samples)], num_lanes)
     report_saturations(results[0].saturations)
 
-    write_case(directory, "short", [(1, 1, zero, Uplink(500, 1, scale=0.1).samples)], num_lanes)
+    short = [(1, 1, zero, Uplink(500, 1, scale=0.1).samples)]
+    write_case(directory, "short", short, num_lanes)
+    write_update_case(directory, "short", short[0], num_lanes)
 
 
 # Saturations that no frame reaches. The combine adds three samples of one sign and
