@@ -352,6 +352,10 @@ Cycle     Event
 40        First issue of the next pass
 ========  ====================================================================
 
+After the last pass of the last iteration the read-out starts at cycle 39 instead of
+the next pass, and the first estimate beat is valid five cycles later (the SRAM read,
+the stream's read-data register and its output register).
+
 The next pass therefore starts 7,783 cycles after the first issue of the one before,
 which is the iteration time when the lane covers the frame's users, 17 below the bound. Each further lane adds five angles,
 and with them five cycles, once the angles outlast the ratio path (two lanes: 18 cycles
