@@ -34,6 +34,7 @@ all: synth
 include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

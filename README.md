@@ -85,6 +85,8 @@ scan shift simulation, four-state simulation, floorplan and scan targets).
 `make views` writes the hand-off views for chip integration (LEF, Liberty at the slow,
 typical and fast corners, SDC) into `build/yushan_est/views/`, beside the GDS, netlist
 and SPEF in `build/yushan_est/final/`; doc/interface.rst section 7 lists them.
+`make eco` runs the timing ECO stage on the routed database: it repairs setup and hold
+only where they fail and otherwise leaves the design unchanged, as it did on run 4.
 `make record` renews `runs/signoff.csv`. `build/` may be a link to a folder
 elsewhere and is never committed.
 
