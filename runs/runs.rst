@@ -63,8 +63,19 @@ detailed router's violation count.
      - 0
      - 59,859 cells, 54.1%
      - `04_port_buffers.rst`_
+   * - 5
+     - 82cc243, one lane
+     - Clean rebuild, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 59,859 cells, 54.1%
+     - `05_release_rebuild.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
 .. _03_first_signoff.rst: 03_first_signoff.rst
 .. _04_port_buffers.rst: 04_port_buffers.rst
+.. _05_release_rebuild.rst: 05_release_rebuild.rst

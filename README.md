@@ -16,7 +16,9 @@ cells and nine 256 x 256 SRAMs, configured over AXI4-Lite. The specification is
 
 The measured figures come from run 4 ([runs/04_port_buffers.rst](runs/04_port_buffers.rst)),
 the whole sign-off of commit 5b92e21 and the project's own checks on the same
-database. The figures that the project's own scripts give are marked (own).
+database. Run 5 ([runs/05_release_rebuild.rst](runs/05_release_rebuild.rst)) rebuilt
+commit 82cc243 from a clean checkout with `make signoff`, gave the same routed DEF byte
+for byte and ended in SIGNOFF PASS with the record check passing. The figures that the project's own scripts give are marked (own).
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -39,10 +41,10 @@ database. The figures that the project's own scripts give are marked (own).
 
 ## Status
 
-The design is signed off: the whole sign-off run of run 4 ended in SIGNOFF PASS (28
-checks passed, six not applicable: frozen, antenna, rebuilt, levels, faults, and
-record, which that run wrote), and the project's own checks passed on the same
-database. `signoff/pending` and `tb/pending` hold no rows.
+The design is signed off: the whole sign-off of run 5 (a clean rebuild of commit
+82cc243) ended in SIGNOFF PASS with 29 checks passed and five not applicable (frozen,
+antenna, rebuilt, levels, faults), and the project's own checks passed on the same
+database. `signoff/pending` holds no rows, and there is no `tb/pending`.
 
 RTL freeze is declared at commit 5b92e21. The outline that 53% starting utilization
 at 1.3:1 gives is recorded in [runs/04_port_buffers.rst](runs/04_port_buffers.rst):
@@ -59,9 +61,13 @@ Known limits, each written down where it applies:
 - Sign-off's rtl check proves the final netlist against the RTL except 637 of 33,976
   compare points in the tone estimator's correlation, which rest on 20,000 random
   cycles. The project's equivalence check proves the placed netlist equal to the RTL in full.
-- Seven mutants of the default draw survive, each worked through and found to change
-  no port (doc/design_review.rst does not list them; the reasoning is in
-  [runs/04_port_buffers.rst](runs/04_port_buffers.rst)).
+- Seven mutants of the default draw survive. Each was worked through and found to
+  change no port; the reasoning is in [runs/04_port_buffers.rst](runs/04_port_buffers.rst).
+- The four-stage complex multiply is written out separately in image compensation, the
+  lane and the tone estimator. A shared module would remove the repetition; it was not
+  made after RTL freeze.
+- With one lane, the lane's clock gate stays open from the first pass until the next
+  reset, which costs idle power and no function.
 - The RTL's own assertions are checked from a reset start. The testbench's runs from
   a random start state were made with them switched off, since several fire on the
   random state before the reset has acted.
