@@ -18,7 +18,8 @@ The measured figures come from run 4 ([runs/04_port_buffers.rst](runs/04_port_bu
 the whole sign-off of commit 5b92e21 and the project's own checks on the same
 database. Run 5 ([runs/05_release_rebuild.rst](runs/05_release_rebuild.rst)) rebuilt
 commit 82cc243 from a clean checkout with `make signoff`, gave the same routed DEF byte
-for byte and ended in SIGNOFF PASS with the record check passing. The figures that the project's own scripts give are marked (own).
+for byte and ended in SIGNOFF PASS with the record check passing. The figures that
+the project's own scripts give are marked (own).
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -30,7 +31,7 @@ for byte and ended in SIGNOFF PASS with the record check passing. The figures th
 | clk_axi mean against clk mean (own) | within 30 ps | 0.5 ps ahead |
 | SLVT share (own) | at most 28% of cells | 16.5% (9,890 of 59,859) |
 | Outline | 1.3:1, 53% starting utilization | 287.82 x 221.40 um core, 52.7% at the floorplan |
-| Routing layers | signals M1 to M7, M8 and M9 power | as built |
+| Routing layers (own) | signals M1 to M7, M8 and M9 power | signals on M2 to M7, clock on M4 to M7, supply pins on M9 |
 | Static IR drop, 4 mW per SRAM, bump model | at most 2% per rail | 1.25% (8.7 mV), 87.8 mW on the workload |
 | Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL |
 | Per-stage slack from the routed database (own) | every stage positive | worst setup +32.7 ps (edge 7), worst hold +13.7 ps (edge 12) |
