@@ -3,8 +3,10 @@
 # Sign-off configuration of yushan_est
 # ----------------------------------------------------------------------------
 
-# The bump feed points are written by flow/power_sources.tcl
-include = ["signoff/yushan_est.limits.toml", "signoff/yushan_est.sources.toml"]
+# The bump feed points are written by flow/power_sources.tcl, and the faults
+# stand in a file of their own
+include = ["signoff/yushan_est.limits.toml", "signoff/yushan_est.sources.toml",
+           "signoff/yushan_est.faults.toml"]
 design  = "design.json"
 
 # Another build folder: signoff run ... -D build=FOLDER

@@ -1,0 +1,4 @@
+# ----------------------------------------------------------------------------
+# yushan_est.faults.toml
+# Faults planted to show the own checks failing
+# ----------------------------------------------------------------------------
