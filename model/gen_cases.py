@@ -405,6 +405,13 @@ def build_cases(directory, num_lanes):
                                                  (1, 1, corner_init, corner_samples)], num_lanes)
     report_saturations(results[0].saturations)
 
+    rng = random.Random(600)
+    preset = [q15(cmath.rect(rng.uniform(0, 0.03), rng.uniform(0, 2 * math.pi)))
+              for _ in range(model.ANTENNAS)]
+    gaps = [(1, 1, zero, Uplink(601, 1).samples), (2, 1, preset, Uplink(602, 2).samples),
+            (3, 1, zero, Uplink(603, 3).samples), (1, 1, preset, Uplink(604, 1, scale=0.1).samples)]
+    write_case(directory, "gaps", gaps, num_lanes)
+
     short = [(1, 1, zero, Uplink(500, 1, scale=0.1).samples)]
     write_case(directory, "short", short, num_lanes)
     write_update_case(directory, "short", short[0], num_lanes)
