@@ -28,11 +28,11 @@ proc master_area {master} {
 }
 
 # ----------------------------------------------------------------------------
-# Core size
+# Utilization
 # ----------------------------------------------------------------------------
 
-# The core holds the cells at 53% with every flip-flop already a scan
-# flip-flop, so the scan swap after this stage needs no new room.
+# Every flip-flop is counted as its scan twin, since the scan swap after this
+# stage adds no room.
 set cell_area   0.0
 set scan_growth 0.0
 set cell_count  0
@@ -57,47 +57,48 @@ foreach inst [$block getInsts] {
 set macro_width  [um [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [um [[[lindex $macros 0] getMaster] getHeight]]
 set macro_area   [expr {[llength $macros] * $macro_width * $macro_height}]
+set fill_area    [expr {$cell_area + $scan_growth + $macro_area}]
+set core_area    [expr {$core_width * $core_height}]
+
+puts "Utilization"
+puts [format "  standard cells  %6d  %10.1f um2" $cell_count $cell_area]
+puts [format "  scan growth     %6d  %10.1f um2  (flip-flops to scan twins)" $flop_count $scan_growth]
+puts [format "  macros          %6d  %10.1f um2  (%.2f x %.2f um each)" [llength $macros] $macro_area $macro_width $macro_height]
+puts [format "  total                   %10.1f um2" $fill_area]
+puts [format "  core            %.3f x %.3f um, %.1f um2  (aspect %.3f, frozen)" \
+    $core_width $core_height $core_area [expr {$core_width / $core_height}]]
+puts [format "  utilization     %.2f%%" [expr {100 * $fill_area / $core_area}]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
 
 foreach lib [$db getLibs] {
     if {[set site [$lib findSite $site_name]] ne "NULL"} {
         break
     }
 }
-set site_width  [um [$site getWidth]]
-set row_height  [um [$site getHeight]]
-
-set fill_area   [expr {$cell_area + $scan_growth + $macro_area}]
-set core_area   [expr {$fill_area / $core_utilization}]
-set row_count   [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+proc off_grid {value step} {
+    set rest [expr {fmod($value + 1e-6, $step)}]
+    return [expr {$rest > 2e-6}]
+}
+if {[off_grid $core_width $site_width] || [off_grid $core_height $row_height]} {
+    error "core $core_width x $core_height um is not whole sites and rows"
+}
 
 # The north macros are mirrored in y, so their M4 pins land on the platform's
-# M4 tracks only for some core heights. Up to seven more rows find one.
+# M4 tracks only for some core heights, and the frozen height is one of them.
 set tracks_text [read [set channel [open $tracks_file]]]
 close $channel
 regexp {make_tracks M4 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $tracks_text -> track_offset track_pitch
-set macro_master_db [[lindex $macros 0] getMaster]
-set clk_box [[lindex [[$macro_master_db findMTerm clk] getMPins] 0] getBBox]
+set clk_box [[lindex [[[[lindex $macros 0] getMaster] findMTerm clk] getMPins] 0] getBBox]
 set clk_from_top [expr {$macro_height - [um [expr {[$clk_box yMin] + [$clk_box yMax]}]] / 2}]
-for {set extra 0} {$extra < 8} {incr extra} {
-    set pin_y [expr {$core_margin + ($row_count + $extra) * $row_height - $macro_height + $clk_from_top}]
-    set off_track [expr {fmod($pin_y - $track_offset + 1e-6, $track_pitch)}]
-    if {$off_track < 2e-6} {
-        break
-    }
+set pin_y [expr {$core_margin + $core_height - $macro_height + $clk_from_top}]
+if {[off_grid [expr {$pin_y - $track_offset}] $track_pitch]} {
+    error "north macro pins off the M4 tracks with a core height of $core_height um"
 }
-set row_count   [expr {$row_count + $extra}]
-set core_height [expr {$row_count * $row_height}]
-set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
-
-puts "Core size"
-puts [format "  standard cells  %6d  %10.1f um2" $cell_count $cell_area]
-puts [format "  scan growth     %6d  %10.1f um2  (flip-flops to scan twins)" $flop_count $scan_growth]
-puts [format "  macros          %6d  %10.1f um2  (%.2f x %.2f um each)" [llength $macros] $macro_area $macro_width $macro_height]
-puts [format "  total                   %10.1f um2" $fill_area]
-puts [format "  core at %.0f%%            %10.1f um2" [expr {100 * $core_utilization}] $core_area]
-puts [format "  core            %.3f x %.3f um  (aspect %.3f, utilization %.2f%%)" \
-    $core_width $core_height [expr {$core_width / $core_height}] \
-    [expr {100 * $fill_area / ($core_width * $core_height)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

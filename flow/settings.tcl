@@ -110,8 +110,11 @@ proc functional_mode {} {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_utilization 0.53
-set core_aspect      1.3
+# The outline was frozen with the RTL, sized for 53% utilization at 1.3:1 by
+# the netlist of that time. A later netlist changes the utilization, never
+# the die, the macro sites or the pins that the parent has placed.
+set core_width       287.82
+set core_height      221.40
 # Straps that reach the die's edge become supply pins there, so the core
 # keeps a margin, a multiple of both the row height and the M4 pitch.
 set core_margin      2.16
