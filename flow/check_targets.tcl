@@ -53,11 +53,26 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The die and core were frozen with the RTL. They are held here apart from
+# the floorplan's settings, so that a changed setting fails too.
+set frozen_die  {0 0 292.14 225.72}
+set frozen_core {2.16 2.16 289.98 223.56}
+set die_um  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {um $value}]
+set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {um $value}]
+set outline_ok 1
+foreach value [concat $die_um $core_um] frozen [concat $frozen_die $frozen_core] {
+    if {round($value * $dbu) != round($frozen * $dbu)} {
+        set outline_ok 0
+    }
+}
+verdict outline $outline_ok [format "die %.2f x %.2f um, core %.2f x %.2f um at %.2f, %.2f (aspect %.3f)" \
+    [um [$die dx]] [um [$die dy]] $core_w $core_h [um [$core xMin]] [um [$core yMin]] [expr {$core_w / $core_h}]]
+
+# In the frozen outline a smaller netlist only leaves more room, so the bound
+# is an upper one. Runs 4 and 5 placed at 53.2% and routed cleanly at 54.1%.
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-verdict utilization [expr {$utilization >= 51.5 && $utilization <= 56.0}] \
-    [format "%.1f%% of %.1f x %.1f um (53%% at the floorplan, repair on top)" $utilization $core_w $core_h]
-set aspect [expr {$core_w / $core_h}]
-verdict aspect [expr {abs($aspect - $core_aspect) <= 0.01}] [format "%.3f, wider than tall" $aspect]
+verdict utilization [expr {$utilization <= 56.0}] \
+    [format "%.1f%% of the core after placement, at most 56%%" $utilization]
 
 # ----------------------------------------------------------------------------
 # Macros
