@@ -426,11 +426,37 @@ full scan in eight chains.
 7.1 Outline
 -----------
 
-The core is a rectangle 1.3 times as wide as tall, sized for 53% utilization at the
-floorplan counting standard cells with scan flip-flops and macros. The nine macros take
-9 x 33.25 um x 84 um = 25,137 um2. With the plan's first estimate of about 8,500 um2 of
-cells, the core is (25,137 + 8,500) / 0.53 = 63,470 um2, that is about 287 um by 221 um.
-The outline is recomputed from the synthesized cell area and frozen at RTL freeze.
+The outline is frozen. The core is 287.82 by 221.40 um, 2.16 um inside a die of 292.14
+by 225.72 um. The floorplan takes these sizes as settings and reports the utilization
+that its netlist reaches in them, so a later netlist changes the utilization but never
+the die, the macro sites or the pins.
+
+The frozen outline was sized at RTL freeze for 53% utilization at the floorplan in a
+rectangle 1.3 times as wide as tall. Utilization counts the standard cells, with every
+flip-flop taken as its scan twin, and the macros. The sizing from the netlist of RTL
+freeze (run 4) is given in the following table.
+
+================  ====================================================
+Item              Value
+================  ====================================================
+Standard cells    7,675.8 um2 (52,712 cells)
+Scan growth       759.8 um2 (10,422 flip-flops)
+Macros            9 x 33.25 x 84.00 um = 25,137.0 um2
+Sum               33,572.6 um2
+Core at 53%       33,572.6 / 0.53 = 63,344.5 um2
+Height at 1.3:1   (63,344.5 / 1.3)^0.5 = 220.74 um, 818 rows of 0.27 um
+Height            820 rows, 221.40 um
+Width             1.3 x 221.40 = 287.82 um, 5,330 sites of 0.054 um
+Core              63,723 um2, 52.7% utilized at the floorplan
+Die               292.14 x 225.72 um, 65,942 um2
+================  ====================================================
+
+Two rows were added to the 818 so that the M4 pins of the mirrored north macros lie on
+the M4 tracks. The 2.16 um margin is a whole number of rows and of M4 pitches. The
+target check fails on any other die or core, and on a utilization above 56% after
+placement. The layout of runs 4 and 5 reached 53.2% after placement and 54.1% once
+routed, without a violation. A smaller netlist only leaves more room, so there is no
+lower bound.
 
 7.2 Macros and pins
 -------------------
