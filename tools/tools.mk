@@ -102,7 +102,9 @@ $(BUILD)/final/yushan_est.def: $(BUILD)/9_final.odb ;
 $(BUILD)/final/yushan_est.v: $(BUILD)/9_final.odb ;
 
 # The cells' layouts merged under the final DEF
-$(BUILD)/final/yushan_est.gds: $(BUILD)/final/yushan_est.def flow/gds.py
+STAMP_gds = $(BUILD)/final/yushan_est.def flow/gds.py
+
+$(BUILD)/final/yushan_est.gds: $(BUILD)/stamps/gds.md5
 	$(LAYOUT_ENV) python3 flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
 	  || { tail -40 $(BUILD)/logs/gds.log; exit 1; }
 

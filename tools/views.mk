@@ -8,8 +8,12 @@ VIEW_CORNERS := slow typical fast
 VIEW_INPUTS  := $(BUILD)/9_final.odb $(BUILD)/final/yushan_est.spef flow/views.tcl \
                 flow/settings.tcl constraints/clocks.sdc constraints/func.sdc
 
-VIEW_FILES := $(VIEWS_DIR)/yushan_est.lef $(VIEWS_DIR)/yushan_est.sdc \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/yushan_est_$(corner).lib)
+VIEW_NAMES := yushan_est.lef yushan_est.sdc $(foreach corner,$(VIEW_CORNERS),yushan_est_$(corner).lib)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+VIEW_LIBS  := $(filter %.lib,$(VIEW_FILES))
+
+STAMP_views_abstract := $(VIEW_INPUTS)
+$(foreach corner,$(VIEW_CORNERS),$(eval STAMP_views_$(corner) := $(VIEW_INPUTS)))
 
 .PHONY: views
 
@@ -24,7 +28,7 @@ $(BUILD)/final/yushan_est.spef: $(BUILD)/9_final.odb ;
 # ----------------------------------------------------------------------------
 
 # Timed at the slow corner, whose mean clock arrival the port delays follow
-$(VIEWS_DIR)/yushan_est.lef: $(VIEW_INPUTS)
+$(VIEWS_DIR)/yushan_est.lef: $(BUILD)/stamps/views_abstract.md5
 	mkdir -p $(@D) $(BUILD)/logs
 	$(LAYOUT_ENV) VIEW_KIND=abstract VIEW_CORNER=slow \
 	  $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
@@ -37,8 +41,9 @@ $(VIEWS_DIR)/yushan_est.sdc: $(VIEWS_DIR)/yushan_est.lef ;
 # ----------------------------------------------------------------------------
 
 # One session a corner, because with two corners loaded the fast view took
-# the slow corner's minimum period
-$(VIEWS_DIR)/yushan_est_%.lib: $(VIEW_INPUTS)
+# the slow corner's minimum period. The rule names its files, since make
+# deletes a stamp that only a pattern rule reaches.
+$(VIEW_LIBS): $(VIEWS_DIR)/yushan_est_%.lib: $(BUILD)/stamps/views_%.md5
 	mkdir -p $(@D) $(BUILD)/logs
 	$(LAYOUT_ENV) VIEW_KIND=timing VIEW_CORNER=$* \
 	  $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
