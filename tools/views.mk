@@ -15,7 +15,7 @@ VIEW_LIBS  := $(filter %.lib,$(VIEW_FILES))
 STAMP_views_abstract := $(VIEW_INPUTS)
 $(foreach corner,$(VIEW_CORNERS),$(eval STAMP_views_$(corner) := $(VIEW_INPUTS)))
 
-.PHONY: views
+.PHONY: views copy_views
 
 # The GDS, netlist and SPEF stay in final/, beside the database
 views: $(VIEW_FILES) $(BUILD)/final/yushan_est.gds $(BUILD)/final/yushan_est.v
@@ -48,3 +48,14 @@ $(VIEW_LIBS): $(VIEWS_DIR)/yushan_est_%.lib: $(BUILD)/stamps/views_%.md5
 	$(LAYOUT_ENV) VIEW_KIND=timing VIEW_CORNER=$* \
 	  $(LAYPNR) -exit flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# views/ is renewed only here, from the views just built, and sign-off's
+# rebuilt check holds it equal to them
+copy_views: $(VIEW_FILES)
+	mkdir -p views
+	cp $(VIEW_FILES) views/
+	md5sum $(addprefix views/,$(VIEW_NAMES))
