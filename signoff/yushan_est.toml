@@ -77,3 +77,20 @@ reason = "every AXI4-Lite access is answered OKAY"
 what   = "unread_input"
 names  = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the register file grants every access, whatever its protection type"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Renewed only by make copy_views from the views that make views builds
+[[rebuilt]]
+committed = "views/yushan_est.lef"
+built     = "$build/views/yushan_est.lef"
+
+[[rebuilt]]
+committed = "views/yushan_est_*.lib"
+built     = "$build/views/yushan_est_*.lib"
+
+[[rebuilt]]
+committed = "views/yushan_est.sdc"
+built     = "$build/views/yushan_est.sdc"
