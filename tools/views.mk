@@ -15,7 +15,7 @@ VIEW_LIBS  := $(filter %.lib,$(VIEW_FILES))
 STAMP_views_abstract := $(VIEW_INPUTS)
 $(foreach corner,$(VIEW_CORNERS),$(eval STAMP_views_$(corner) := $(VIEW_INPUTS)))
 
-.PHONY: views copy_views
+.PHONY: views copy_views read_views
 
 # The GDS, netlist and SPEF stay in final/, beside the database
 views: $(VIEW_FILES) $(BUILD)/final/yushan_est.gds $(BUILD)/final/yushan_est.v
@@ -59,3 +59,19 @@ copy_views: $(VIEW_FILES)
 	mkdir -p views
 	cp $(VIEW_FILES) views/
 	md5sum $(addprefix views/,$(VIEW_NAMES))
+
+# The committed views read back as the parent reads them, against the routed
+# netlist. The session stops at anything that it drops or guesses, except the
+# SRAM's one view read at every corner and the Liberty pins without a timing
+# group, which the script judges itself.
+READ_VIEWS_DIR     ?= views
+READ_VIEWS_NETLIST ?= $(BUILD)/final/yushan_est.v
+
+read_views: $(READ_VIEWS_NETLIST)
+	mkdir -p $(BUILD)/logs
+	$(LAYOUT_ENV) VIEWS_DIR=$(READ_VIEWS_DIR) VIEW_NETLIST=$(READ_VIEWS_NETLIST) \
+	  $(LAYPNR) --no-guess --allow STA-1140 --allow STA-9716 -exit flow/read_views.tcl \
+	  > $(BUILD)/logs/read_views.log 2>&1 \
+	  || { grep -E '^(FAIL |\[ERROR|Error)' $(BUILD)/logs/read_views.log | head -20; \
+	       grep '^VIEWS ' $(BUILD)/logs/read_views.log || echo "VIEWS FAIL: the session stopped"; exit 1; }
+	grep -E '^(pass|FAIL) |^VIEWS ' $(BUILD)/logs/read_views.log
