@@ -81,7 +81,7 @@ ci: bench place equivalence early check
 signoff: final gds views
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || touch $(BUILD)/signoff.failed
-	$(MAKE) -k check stage_slack slvt_share scan_shift clock four_state image || touch $(BUILD)/signoff.failed
+	$(MAKE) -k check stage_slack slvt_share scan_shift clock four_state image read_views || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 # Renews runs/signoff.csv from a whole run, outside CI
