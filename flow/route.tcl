@@ -72,6 +72,40 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
+# The report above lists only edges over capacity, so every used gcell edge
+# of this last global route is written as well, for the worst-edge table and
+# the congestion picture.
+set tech      [[ord::get_db] getTech]
+set grid      [$block getGCellGrid]
+set grid_x    [$grid getGridX]
+set grid_y    [$grid getGridY]
+set dbu       [$block getDbUnitsPerMicron]
+set low_level [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+
+set channel [open [file join $report_dir 8_congestion.tsv] w]
+puts $channel "layer\tx_um\ty_um\tcapacity\tusage"
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $low_level || $level > $top_level} {
+        continue
+    }
+    set layer_name [$layer getName]
+    for {set column 0} {$column < [llength $grid_x]} {incr column} {
+        set x_um [expr {[lindex $grid_x $column] / double($dbu)}]
+        for {set row 0} {$row < [llength $grid_y]} {incr row} {
+            set usage [$grid getUsage $layer $column $row]
+            if {$usage > 0} {
+                set capacity [$grid getCapacity $layer $column $row]
+                set y_um [expr {[lindex $grid_y $row] / double($dbu)}]
+                puts $channel [format "%s\t%.3f\t%.3f\t%g\t%g" \
+                    $layer_name $x_um $y_um $capacity $usage]
+            }
+        }
+    }
+}
+close $channel
+
 estimate_parasitics -global_routing
 puts "Timing after repair on global routes"
 report_worst_slack -max -digits 1
