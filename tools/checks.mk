@@ -86,3 +86,36 @@ image: $(BUILD)/final/yushan_est.def
 	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/doc/images/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl > $(CHECK_LOGS)/image.log 2>&1 \
 	  || { tail -20 $(CHECK_LOGS)/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Worst paths and congestion
+# ----------------------------------------------------------------------------
+
+.PHONY: worst_paths congestion_image
+
+SIGNOFF_DIR ?= build/signoff/yushan_est
+PATHS_FILE  ?= $(BUILD)/reports/worst_paths.rst
+MACRO_LEF   := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+# The run that the picture shows, written into it (IMAGE_LABEL="Run 6")
+IMAGE_LABEL ?=
+
+# Gcell tracks that blockages and adjustments take before any wire
+$(BUILD)/reports/8_congestion_base.tsv: $(BUILD)/7_cts.odb flow/congestion_base.tcl flow/route.tcl
+	mkdir -p $(CHECK_LOGS)
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/congestion_base.tcl > $(CHECK_LOGS)/congestion_base.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/congestion_base.log; exit 1; }
+
+# Five worst setup paths at SS and hold paths at FF of each mode, from a whole
+# sign-off run's folder, and the worst gcell edges of the last global route
+worst_paths: $(BUILD)/8_route.odb $(BUILD)/reports/8_congestion_base.tsv
+	python3 flow/worst_paths.py $(SIGNOFF_DIR) --build $(BUILD) --macro-lef $(MACRO_LEF) \
+	  --output $(PATHS_FILE)
+	@echo "wrote $(PATHS_FILE)"
+
+# The congestion picture beside the README's layout picture
+congestion_image: $(BUILD)/8_route.odb $(BUILD)/reports/8_congestion_base.tsv
+	mkdir -p $(CHECK_LOGS)
+	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/doc/images/congestion.png \
+	  IMAGE_LABEL="$(IMAGE_LABEL)" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_image.tcl \
+	  > $(CHECK_LOGS)/congestion_image.log 2>&1 \
+	  || { tail -20 $(CHECK_LOGS)/congestion_image.log; exit 1; }
