@@ -28,7 +28,7 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci signoff record clean FORCE
+.PHONY: equivalence early bench check ci signoff release record clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -78,11 +78,17 @@ bench:
 ci: bench place equivalence early check
 
 # The project's own checks run whatever the verdict, and any failure fails
+OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
+
 signoff: final gds views
 	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || touch $(BUILD)/signoff.failed
-	$(MAKE) -k check stage_slack slvt_share scan_shift clock four_state image read_views || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k $(OWN_CHECKS) worst_paths congestion_image || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
+
+# Every result rebuilt from the committed files, signed off at the release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Renews runs/signoff.csv from a whole run, outside CI
 record: final gds
