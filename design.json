@@ -9,6 +9,7 @@
     "rtl/sram_256x256.sv",
     "rtl/sample_ingest.sv",
     "rtl/sample_reader.sv",
+    "rtl/complex_multiply.sv",
     "rtl/image_comp.sv",
     "rtl/user_lane.sv",
     "rtl/tone_estimator.sv",
@@ -39,6 +40,7 @@
       "+test=users4",
       "+test=user1",
       "+test=backpressure",
+      "+test=gaps",
       "+test=abort",
       "+test=extremes",
       "+test=axi",

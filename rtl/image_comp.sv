@@ -83,91 +83,45 @@ module image_comp
   end
 
   // --------------------------------------------------------------------------
-  // Edge 3: partial products
+  // Edges 3 to 5: beta x conj(ym), rounded to 16 bits
   // --------------------------------------------------------------------------
-
-  logic signed [15:0] beta_i;
-  logic signed [15:0] beta_q;
-  logic signed [7:0]  mirror_i_high;
-  logic signed [8:0]  mirror_i_low;
-  logic signed [7:0]  mirror_q_high;
-  logic signed [8:0]  mirror_q_low;
-
-  assign beta_i        = beta_2[31:16];
-  assign beta_q        = beta_2[15:0];
-  assign mirror_i_high = ym_2[31:24];
-  assign mirror_i_low  = {1'b0, ym_2[23:16]};
-  assign mirror_q_high = ym_2[15:8];
-  assign mirror_q_low  = {1'b0, ym_2[7:0]};
-
-  // I = bI mI + bQ mQ and Q = bQ mI - bI mQ, split on the mirror bytes
-  logic signed [24:0] part_i_high;
-  logic signed [24:0] part_i_low;
-  logic signed [24:0] part_q_high;
-  logic signed [24:0] part_q_low;
-  logic [31:0]        y_3;
-  logic [31:0]        ym_3;
-  tag_t               tag_3;
-
-  always_ff @(posedge clk) begin
-    part_i_high <= 25'(beta_i) * 25'(mirror_i_high) + 25'(beta_q) * 25'(mirror_q_high);
-    part_i_low  <= 25'(beta_i) * 25'(mirror_i_low) + 25'(beta_q) * 25'(mirror_q_low);
-    part_q_high <= 25'(beta_q) * 25'(mirror_i_high) - 25'(beta_i) * 25'(mirror_q_high);
-    part_q_low  <= 25'(beta_q) * 25'(mirror_i_low) - 25'(beta_i) * 25'(mirror_q_low);
-    y_3         <= y_2;
-    ym_3        <= ym_2;
-    tag_3       <= tag_2;
-  end
-
-  // --------------------------------------------------------------------------
-  // Edge 4: product sums
-  // --------------------------------------------------------------------------
-
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
-  logic [31:0]        y_4;
-  logic [31:0]        ym_4;
-  tag_t               tag_4;
-
-  always_ff @(posedge clk) begin
-    product_i <= (33'(part_i_high) <<< 8) + 33'(part_i_low);
-    product_q <= (33'(part_q_high) <<< 8) + 33'(part_q_low);
-    y_4       <= y_3;
-    ym_4      <= ym_3;
-    tag_4     <= tag_3;
-  end
-
-  // --------------------------------------------------------------------------
-  // Edge 5: round half to even by 15 bits, saturate to 16
-  // --------------------------------------------------------------------------
-
-  function automatic logic [15:0] round_q15(input logic signed [32:0] value);
-    logic signed [17:0] kept;
-    logic               round_up;
-    logic signed [18:0] rounded;
-    kept     = value[32:15];
-    round_up = value[14] & ((|value[13:0]) | value[15]);
-    rounded  = 19'(kept) + 19'(round_up);
-    if (rounded > 19'sd32767)
-      return 16'h7fff;
-    else if (rounded < -19'sd32768)
-      return 16'h8000;
-    else
-      return rounded[15:0];
-  endfunction
 
   logic [15:0] image_i;
   logic [15:0] image_q;
+
+  complex_multiply #(
+    .WIDTH     (16),
+    .OUT_WIDTH (16),
+    .CONJUGATE (1'b1)
+  ) u_image_multiply (
+    .clk       (clk),
+    .a         (beta_2),
+    .b         (ym_2),
+    .product_i (image_i),
+    .product_q (image_q)
+  );
+
+  // Sample and tags beside the multiply
+  logic [31:0] y_3;
+  logic [31:0] ym_3;
+  tag_t        tag_3;
+  logic [31:0] y_4;
+  logic [31:0] ym_4;
+  tag_t        tag_4;
   logic [31:0] y_5;
   logic [31:0] ym_5;
   tag_t        tag_5;
 
   always_ff @(posedge clk) begin
-    image_i <= round_q15(product_i);
-    image_q <= round_q15(product_q);
-    y_5     <= y_4;
-    ym_5    <= ym_4;
-    tag_5   <= tag_4;
+    y_3   <= y_2;
+    ym_3  <= ym_2;
+    tag_3 <= tag_2;
+    y_4   <= y_3;
+    ym_4  <= ym_3;
+    tag_4 <= tag_3;
+    y_5   <= y_4;
+    ym_5  <= ym_4;
+    tag_5 <= tag_4;
   end
 
   // Valid and last

@@ -544,75 +544,52 @@ module tone_estimator
     } tag_t;
 
     // ------------------------------------------------------------------------
-    // Edge 7: partial products of z x ym and ym x conj(ym)
-    // ------------------------------------------------------------------------
-
-    logic signed [15:0] z_i;
-    logic signed [15:0] z_q;
-    logic signed [15:0] mirror_i;
-    logic signed [15:0] mirror_q;
-    logic signed [7:0]  mirror_i_high;
-    logic signed [8:0]  mirror_i_low;
-    logic signed [7:0]  mirror_q_high;
-    logic signed [8:0]  mirror_q_low;
-
-    assign z_i           = res_z[31:16];
-    assign z_q           = res_z[15:0];
-    assign mirror_i      = res_ym[31:16];
-    assign mirror_q      = res_ym[15:0];
-    assign mirror_i_high = res_ym[31:24];
-    assign mirror_i_low  = {1'b0, res_ym[23:16]};
-    assign mirror_q_high = res_ym[15:8];
-    assign mirror_q_low  = {1'b0, res_ym[7:0]};
-
-    // I = zI mI - zQ mQ and Q = zI mQ + zQ mI, split on the mirror bytes. The
-    // power mI mI + mQ mQ is a sum of squares, which is formed whole.
-    logic signed [24:0] part_i_high;
-    logic signed [24:0] part_i_low;
-    logic signed [24:0] part_q_high;
-    logic signed [24:0] part_q_low;
-    logic signed [32:0] power_7;
-    tag_t               tag_7;
-
-    always_ff @(posedge gated_clk) begin
-      part_i_high     <= 25'(z_i) * 25'(mirror_i_high) - 25'(z_q) * 25'(mirror_q_high);
-      part_i_low      <= 25'(z_i) * 25'(mirror_i_low) - 25'(z_q) * 25'(mirror_q_low);
-      part_q_high     <= 25'(z_i) * 25'(mirror_q_high) + 25'(z_q) * 25'(mirror_i_high);
-      part_q_low      <= 25'(z_i) * 25'(mirror_q_low) + 25'(z_q) * 25'(mirror_i_low);
-      power_7         <= 33'(mirror_i) * 33'(mirror_i) + 33'(mirror_q) * 33'(mirror_q);
-      tag_7           <= {res_antenna, res_tone, res_symbol, res_pair};
-    end
-
-    // ------------------------------------------------------------------------
-    // Edge 8: product sums, power rounding
-    // ------------------------------------------------------------------------
-
-    logic signed [32:0] product_i;
-    logic signed [32:0] product_q;
-    logic [17:0]        power;
-    tag_t               tag_8;
-
-    always_ff @(posedge gated_clk) begin
-      product_i <= (33'(part_i_high) <<< 8) + 33'(part_i_low);
-      product_q <= (33'(part_q_high) <<< 8) + 33'(part_q_low);
-      power     <= round_product(36'(power_7));
-      tag_8     <= tag_7;
-    end
-
-    // ------------------------------------------------------------------------
-    // Edge 9: round half to even by 15 bits
+    // Edges 7 to 9: z x ym, rounded to 18 bits
     // ------------------------------------------------------------------------
 
     // Both factors are 16-bit, so every product stays below 2^31 and the
     // saturation to 18 bits after rounding never acts.
     logic [17:0] residual_i;
     logic [17:0] residual_q;
-    tag_t        tag_9;
+
+    complex_multiply #(
+      .WIDTH     (16),
+      .OUT_WIDTH (18),
+      .CONJUGATE (1'b0)
+    ) u_residual_multiply (
+      .clk       (gated_clk),
+      .a         (res_z),
+      .b         (res_ym),
+      .product_i (residual_i),
+      .product_q (residual_q)
+    );
+
+    // ------------------------------------------------------------------------
+    // Edges 7 and 8: mirror power mI mI + mQ mQ, formed whole and rounded
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] mirror_i;
+    logic signed [15:0] mirror_q;
+    logic signed [32:0] power_7;
+    logic [17:0]        power;
+
+    assign mirror_i = res_ym[31:16];
+    assign mirror_q = res_ym[15:0];
 
     always_ff @(posedge gated_clk) begin
-      residual_i <= round_product(36'(product_i));
-      residual_q <= round_product(36'(product_q));
-      tag_9      <= tag_8;
+      power_7 <= 33'(mirror_i) * 33'(mirror_i) + 33'(mirror_q) * 33'(mirror_q);
+      power   <= round_product(36'(power_7));
+    end
+
+    // Tags beside the multiply
+    tag_t tag_7;
+    tag_t tag_8;
+    tag_t tag_9;
+
+    always_ff @(posedge gated_clk) begin
+      tag_7 <= {res_antenna, res_tone, res_symbol, res_pair};
+      tag_8 <= tag_7;
+      tag_9 <= tag_8;
     end
 
     // ------------------------------------------------------------------------

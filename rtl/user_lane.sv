@@ -265,7 +265,7 @@ module user_lane
   end
 
   // --------------------------------------------------------------------------
-  // Edge 7: rotation partial products
+  // Edges 7 to 9: z x (cos - j sin), rounded to 16 bits
   // --------------------------------------------------------------------------
 
   // Tags that travel with a sample
@@ -276,76 +276,30 @@ module user_lane
     logic [7:0] pair;
   } tag_t;
 
-  logic signed [15:0] z_i;
-  logic signed [15:0] z_q;
-  logic signed [7:0]  cos_high;
-  logic signed [8:0]  cos_low;
-  logic signed [7:0]  sin_high;
-  logic signed [8:0]  sin_low;
-
-  assign z_i      = z[31:16];
-  assign z_q      = z[15:0];
-  assign cos_high = cos_6[15:8];
-  assign cos_low  = {1'b0, cos_6[7:0]};
-  assign sin_high = sin_6[15:8];
-  assign sin_low  = {1'b0, sin_6[7:0]};
-
-  // I = zI cos + zQ sin and Q = zQ cos - zI sin, split on the table bytes
-  logic signed [24:0] part_i_high;
-  logic signed [24:0] part_i_low;
-  logic signed [24:0] part_q_high;
-  logic signed [24:0] part_q_low;
-  tag_t               tag_7;
-
-  always_ff @(posedge gated_clk) begin
-    part_i_high <= 25'(z_i) * 25'(cos_high) + 25'(z_q) * 25'(sin_high);
-    part_i_low  <= 25'(z_i) * 25'(cos_low) + 25'(z_q) * 25'(sin_low);
-    part_q_high <= 25'(z_q) * 25'(cos_high) - 25'(z_i) * 25'(sin_high);
-    part_q_low  <= 25'(z_q) * 25'(cos_low) - 25'(z_i) * 25'(sin_low);
-    tag_7       <= {z_antenna, z_tone, z_symbol, z_pair};
-  end
-
-  // --------------------------------------------------------------------------
-  // Edge 8: product sums
-  // --------------------------------------------------------------------------
-
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
-  tag_t               tag_8;
-
-  always_ff @(posedge gated_clk) begin
-    product_i <= (33'(part_i_high) <<< 8) + 33'(part_i_low);
-    product_q <= (33'(part_q_high) <<< 8) + 33'(part_q_low);
-    tag_8     <= tag_7;
-  end
-
-  // --------------------------------------------------------------------------
-  // Edge 9: round half to even by 15 bits, saturate to 16
-  // --------------------------------------------------------------------------
-
-  function automatic logic [15:0] round_q15(input logic signed [32:0] value);
-    logic signed [17:0] kept;
-    logic               round_up;
-    logic signed [18:0] rounded;
-    kept     = value[32:15];
-    round_up = value[14] & ((|value[13:0]) | value[15]);
-    rounded  = 19'(kept) + 19'(round_up);
-    if (rounded > 19'sd32767)
-      return 16'h7fff;
-    else if (rounded < -19'sd32768)
-      return 16'h8000;
-    else
-      return rounded[15:0];
-  endfunction
-
   logic signed [15:0] rotated_i;
   logic signed [15:0] rotated_q;
-  tag_t               tag_9;
+
+  complex_multiply #(
+    .WIDTH     (16),
+    .OUT_WIDTH (16),
+    .CONJUGATE (1'b1)
+  ) u_rotate_multiply (
+    .clk       (gated_clk),
+    .a         (z),
+    .b         ({cos_6, sin_6}),
+    .product_i (rotated_i),
+    .product_q (rotated_q)
+  );
+
+  // Tags beside the multiply
+  tag_t tag_7;
+  tag_t tag_8;
+  tag_t tag_9;
 
   always_ff @(posedge gated_clk) begin
-    rotated_i <= round_q15(product_i);
-    rotated_q <= round_q15(product_q);
-    tag_9     <= tag_8;
+    tag_7 <= {z_antenna, z_tone, z_symbol, z_pair};
+    tag_8 <= tag_7;
+    tag_9 <= tag_8;
   end
 
   // --------------------------------------------------------------------------
