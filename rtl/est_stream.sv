@@ -237,6 +237,19 @@ module est_stream
   // Checks
   // --------------------------------------------------------------------------
 
-  a_skid_room : assert property (@(posedge clk) disable iff (rst) push |-> ~skid_valid[skid_write]);
+  // The checks rest until the reset has acted once, because the start state
+  // is arbitrary. They start at the edge after the first one that rst resets,
+  // since a check at that edge still reads the start state. Nothing but the
+  // checks reads these flags.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
+  a_skid_room : assert property (@(posedge clk) disable iff (rst || !checks_on) push |-> ~skid_valid[skid_write]);
 
 endmodule

@@ -190,16 +190,29 @@ module image_comp
   // Latency checks
   // --------------------------------------------------------------------------
 
+  // The checks rest until the reset has acted once, because the start state
+  // is arbitrary. They start at the edge after the first one that rst resets,
+  // since a check at that edge still reads the start state. Nothing but the
+  // checks reads these flags.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
   // A stage-1 sample leaves every copy exactly five edges later
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       $past(s1_valid, 5) |-> lane_valid[lane]
                              && lane_pair[lane] == $past(s1_pair, 5)
                              && lane_antenna[lane] == $past(s1_antenna, 5)
                              && lane_symbol[lane] == $past(s1_symbol, 5));
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     $past(s1_valid, 5) |-> res_valid
                            && res_ym == $past(s1_ym, 5)
                            && res_tone == $past(s1_tone, 5));

@@ -360,8 +360,21 @@ module sample_reader
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks rest until the reset has acted once, because the start state
+  // is arbitrary. They start at the edge after the first one that rst resets,
+  // since a check at that edge still reads the start state. Nothing but the
+  // checks reads these flags.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
   // A pass starts only from primed buffers, and no prime overlaps a pass
-  a_go_primed : assert property (@(posedge clk) disable iff (rst) go |-> primed);
-  a_prime_idle : assert property (@(posedge clk) disable iff (rst) prime |-> ~running);
+  a_go_primed : assert property (@(posedge clk) disable iff (rst || !checks_on) go |-> primed);
+  a_prime_idle : assert property (@(posedge clk) disable iff (rst || !checks_on) prime |-> ~running);
 
 endmodule

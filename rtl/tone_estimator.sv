@@ -90,6 +90,19 @@ module tone_estimator
       return rounded[15:0];
   endfunction
 
+  // The checks rest until the reset has acted once, because the start state
+  // is arbitrary. They start at the edge after the first one that rst resets,
+  // since a check at that edge still reads the start state. Nothing but the
+  // checks reads these flags.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
   // --------------------------------------------------------------------------
   // Activity and clock gate
   // --------------------------------------------------------------------------
@@ -503,7 +516,7 @@ module tone_estimator
     // ------------------------------------------------------------------------
 
     // The shared multiplier needs the lane's estimates at least four cycles apart
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       h_valid |-> !$past(h_valid, 1) && !$past(h_valid, 2) && !$past(h_valid, 3));
 
   end else begin : g_residual
@@ -708,7 +721,7 @@ module tone_estimator
     // ------------------------------------------------------------------------
 
     // A tone's symbol 3 at edge 6 gives its residual at edge 12
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       $past(take && res_symbol == 2'd3, 6) |-> entry_valid
                                                && entry_pair == $past(res_pair, 6)
                                                && entry_slot == $past({res_tone, res_antenna}, 6));
@@ -721,10 +734,10 @@ module tone_estimator
 
   // The entry that completes a word reaches the RAM's write registers five
   // edges later, so the RAM takes the word at edge 18
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     $past(entry_complete, 5) |-> ram_we && ram_addr == $past(entry_pair, 5));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     ram_we |-> $past(entry_complete, 5));
 
 endmodule

@@ -396,22 +396,35 @@ module user_lane
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks rest until the reset has acted once, because the start state
+  // is arbitrary. They start at the edge after the first one that rst resets,
+  // since a check at that edge still reads the start state. Nothing but the
+  // checks reads these flags.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
   // The phase path and the compensated sample meet at edge 6
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     phase_valid[6] |-> z_valid && z_symbol == symbol_6 && z_tone == tone_6);
 
   // A tone's symbol 3 at edge 6 gives its estimate at edge 12
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     $past(phase_valid[6] && z_symbol == 2'd3, 6) |-> h_valid
                                                     && h_pair == $past(z_pair, 6)
                                                     && h_antenna == $past(z_antenna, 6)
                                                     && h_tone == $past(z_tone, 6));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     h_valid |-> $past(phase_valid[6] && z_symbol == 2'd3, 6));
 
   // Copies load between passes, and the steps are formed before the first sample
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     phase_load || $past(phase_load) |-> !s1_valid);
 
 endmodule

@@ -643,9 +643,7 @@ module yushan_est
   // A reset in between cancels the word. rst is high for at least eight
   // cycles, so it is seen at one of the edges 1, 8 and 16 back if it came.
   // The five RAMs are checked as one vector, because Verilator mixes up $past
-  // of signals in different iterations of a generate loop. The checks also
-  // rest while rst_n is low, which covers the edges of a run before the
-  // synchronizer has raised rst from an unknown or random start.
+  // of signals in different iterations of a generate loop.
   logic            word_issue;
   logic [4:0]      word_due;
   logic [4:0]      word_we;
@@ -669,13 +667,26 @@ module yushan_est
         addresses_match = 1'b0;
   endfunction
 
-  a_word_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+  // The checks rest until the reset has acted once, because the start state
+  // is arbitrary. They start at the edge after the first one that rst resets,
+  // since a check at that edge still reads the start state. Nothing but the
+  // checks reads these flags.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
+  a_word_written : assert property (@(posedge clk) disable iff (rst || !checks_on)
     (!$past(rst, 1) && !$past(rst, 8) && !$past(rst, 16)) |-> (($past(word_due, 16) & ~word_we) == '0));
 
-  a_write_issued : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+  a_write_issued : assert property (@(posedge clk) disable iff (rst || !checks_on)
     (word_we & ~$past(word_due, 16)) == '0);
 
-  a_write_address : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+  a_write_address : assert property (@(posedge clk) disable iff (rst || !checks_on)
     addresses_match(word_we, word_addr, $past(s1_pair, 16)));
 
 endmodule
