@@ -20,13 +20,15 @@ echo tb/fakeram7_256x256.sv >> $out/files.f
 echo tb/yushan_est_tb.sv >> $out/files.f
 echo "-v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $out/files.f
 
-# Simulation from unknown state
+# Simulation from unknown state. The simulator exits with 1 on a failed
+# assertion, which the bench's last line does not show.
+status=0
 poppy sim -f $out/files.f --top yushan_est_tb --seed $seed \
-  +test=short +four_state +period_ns=0.94117 > $out/sim.log 2> $out/sim.err || true
+  +test=short +four_state +period_ns=0.94117 > $out/sim.log 2> $out/sim.err || status=$?
 grep -v '^- ' $out/sim.log | tail -n 20
 
 last=$(tail -n 1 $out/sim.log)
-if [ "$last" != "BENCH PASS" ]; then
-  echo "four-state run failed, see $out/sim.log and $out/sim.err"
+if [ "$last" != "BENCH PASS" ] || [ $status -ne 0 ]; then
+  echo "four-state run failed (exit $status), see $out/sim.log and $out/sim.err"
   exit 1
 fi
