@@ -33,9 +33,11 @@ module sequencer #(
   input  logic                     issue_last,
 
   // Lanes and estimators
+  output logic [LANES-1:0]         pass_users,
   output logic [LANES-1:0]         lane_active,
   output logic [LANES-1:0][1:0]    lane_user,
   output logic                     first_pass,
+  output logic                     resid_active,
   output logic                     pass_start,
   input  logic [LANES-1:0]         lane_acc_valid,
   input  logic                     resid_acc_valid,
@@ -149,7 +151,7 @@ module sequencer #(
   logic [LANES:0] sums_arriving;
   logic           sums_ready;
 
-  assign sums_needed   = {first_pass, lane_active};
+  assign sums_needed   = {first_pass, pass_users};
   assign sums_arriving = {resid_acc_valid, lane_acc_valid};
   assign sums_ready    = &(sums_seen | sums_arriving | ~sums_needed);
 
@@ -281,16 +283,35 @@ module sequencer #(
   // Users of the running pass, steady from its go until the next go
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_active    <= '0;
+      pass_users     <= '0;
       lane_user      <= '0;
       pass_base_user <= '0;
       first_pass     <= 1'b0;
     end
     else if (go_next) begin
-      lane_active    <= group_active;
+      pass_users     <= group_active;
       lane_user      <= group_users;
       pass_base_user <= 2'(group_base(group));
       first_pass     <= group == '0;
+    end
+  end
+
+  // Activity of the lanes and the residual estimator, from the go of a pass
+  // until its last issue or an abort. Each unit's own drain count then keeps
+  // its clock for the samples still in its pipeline, and its clock gate stays
+  // closed until the next go.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_active  <= '0;
+      resid_active <= 1'b0;
+    end
+    else if (go_next) begin
+      lane_active  <= group_active;
+      resid_active <= group == '0;
+    end
+    else if (pass_over | abort_now) begin
+      lane_active  <= '0;
+      resid_active <= 1'b0;
     end
   end
 

@@ -519,6 +519,10 @@ module tone_estimator
     assert property (@(posedge clk) disable iff (rst || !checks_on)
       h_valid |-> !$past(h_valid, 1) && !$past(h_valid, 2) && !$past(h_valid, 3));
 
+    // The gate is open while a tone is anywhere in the correlation paths
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+      h_valid || spread_run || (|spread_valid) || (|neighbour_valid) || neighbour_second |-> gate_enable);
+
   end else begin : g_residual
 
     // ------------------------------------------------------------------------
@@ -720,6 +724,10 @@ module tone_estimator
     // Checks
     // ------------------------------------------------------------------------
 
+    // The gate is open while a sample is anywhere in the residual path
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+      take || (|residual_valid) || valid_11 |-> gate_enable);
+
     // A tone's symbol 3 at edge 6 gives its residual at edge 12
     assert property (@(posedge clk) disable iff (rst || !checks_on)
       $past(take && res_symbol == 2'd3, 6) |-> entry_valid
@@ -739,5 +747,9 @@ module tone_estimator
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     ram_we |-> $past(entry_complete, 5));
+
+  // The gate is open while a tone estimate waits for the word registers
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    entry_valid || slot0_load |-> gate_enable);
 
 endmodule

@@ -427,4 +427,8 @@ module user_lane
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     phase_load || $past(phase_load) |-> !s1_valid);
 
+  // The gate is open while a sample of the pass is anywhere in the lane
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    (s1_valid && active_q) || (|phase_valid) || (|rotate_valid) |-> gate_enable);
+
 endmodule

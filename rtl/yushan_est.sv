@@ -109,9 +109,11 @@ module yushan_est
   logic                    reader_prime;
   logic                    reader_go;
   logic                    reader_stop;
+  logic [L-1:0]            pass_users;
   logic [L-1:0]            lane_active;
   logic [L-1:0][1:0]       lane_user;
   logic                    first_pass;
+  logic                    resid_active;
   logic                    pass_start;
   logic                    frame_start;
   logic                    update_start;
@@ -226,9 +228,11 @@ module yushan_est
     .reader_stop     (reader_stop),
     .reader_primed   (reader_primed),
     .issue_last      (issue_last),
+    .pass_users      (pass_users),
     .lane_active     (lane_active),
     .lane_user       (lane_user),
     .first_pass      (first_pass),
+    .resid_active    (resid_active),
     .pass_start      (pass_start),
     .lane_acc_valid  (lane_acc_valid),
     .resid_acc_valid (resid_acc_valid),
@@ -444,7 +448,7 @@ module yushan_est
     .rst         (rst),
     .test_mode   (test_mode),
     .clear       (pass_start),
-    .enable      (first_pass),
+    .enable      (resid_active),
     .user        ('0),
     .users       ('0),
     .h_valid     (1'b0),
@@ -553,7 +557,7 @@ module yushan_est
     .frame_start    (frame_start),
     .image_init     (image_init),
     .start          (update_start),
-    .pass_users     (lane_active),
+    .pass_users     (pass_users),
     .pass_base_user (pass_base_user),
     .first_pass     (first_pass),
     .corr_c         (corr_c),
@@ -652,7 +656,7 @@ module yushan_est
   assign word_issue = s1_valid & (s1_antenna == 2'd3) & s1_tone & (s1_symbol == 2'd3);
 
   for (genvar user = 0; user < 4; user++) begin : g_word_due
-    assign word_due[user] = word_issue & lane_active[user % L] & (lane_user[user % L] == 2'(user));
+    assign word_due[user] = word_issue & pass_users[user % L] & (lane_user[user % L] == 2'(user));
   end
 
   assign word_due[4]  = word_issue & first_pass;
@@ -688,5 +692,30 @@ module yushan_est
 
   a_write_address : assert property (@(posedge clk) disable iff (rst || !checks_on)
     addresses_match(word_we, word_addr, $past(s1_pair, 16)));
+
+  // --------------------------------------------------------------------------
+  // Lane clock gates while idle
+  // --------------------------------------------------------------------------
+
+  // The block is idle while the sequencer's state is IDLE, which busy shows in
+  // the same cycle. A pass cut short by an abort still drains for 16 cycles
+  // after that state is entered (the lane's activity register and its 15 cycles
+  // of drain), so every lane's gate enable must be low from the 17th idle
+  // cycle on. Nothing but the check reads the count.
+  localparam int LANE_DRAIN_IDLE = 16;
+
+  logic [4:0] idle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst || busy)
+      idle_cycles <= '0;
+    else if (idle_cycles != '1)
+      idle_cycles <= idle_cycles + 5'd1;
+  end
+
+  for (genvar lane = 0; lane < L; lane++) begin : g_idle_check
+    a_lane_gate_idle : assert property (@(posedge clk) disable iff (rst || !checks_on)
+      !busy && idle_cycles >= 5'(LANE_DRAIN_IDLE) |-> !g_lane[lane].u_user_lane.gate_enable);
+  end
 
 endmodule
