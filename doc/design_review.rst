@@ -103,3 +103,15 @@ severity, the fix and the test or run that covers it.
        beats until the first beat with ``sample_first`` set.
      - Run ``abort``: a leftover beat held across the abort, then a frame that must come
        out bit-exact. Run ``reset_clk`` likewise for rst_n.
+   * - S2
+     - With one lane, the lane's activity was held from one pass's go to the next, so
+       the lane and both estimators were clocked through every update, the read-out and
+       every gap between frames. Their clock gates never closed and their drain counts
+       never ran.
+     - Minor
+     - The sequencer gives the pass's users apart from the units' activity, which ends
+       at the pass's last issue or an abort. Each unit's drain count covers the samples
+       still in its pipeline, and its gate stays closed until the next go.
+     - Assertions that each gate is open while a sample is in its pipeline and that
+       every lane's gate enable is low once the sequencer has idled 17 cycles. Run
+       ``gaps``: back-to-back frames and random gaps, bit-exact.

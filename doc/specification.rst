@@ -45,26 +45,31 @@ Tones      484     Tones -244 to -3 and 3 to 244
 The block is a single pipeline fed from four sample SRAMs. The units are listed in the
 following table in data-flow order.
 
-==============  ==============================================================================
-Module          Function
-==============  ==============================================================================
-sample_ingest   Packs sample beats into 256-bit words and writes the sample SRAMs
-sample_reader   Fills a pair buffer per antenna and issues one sample and its mirror per cycle
-image_comp      Subtracts the image coefficient times the conjugate mirror sample
-user_lane       Rotates by the user's phase, combines the symbols with the P-matrix signs
-tone_estimator  Writes channel or residual words and forms the correlations
-update_unit     CORDIC phase errors, reciprocal image ratio, new offsets and coefficients
-sequencer       Frame control, passes, iterations, read-out
-est_stream      Reads the channel and residual SRAMs into the estimate stream
-axi_regs        AXI4-Lite slave and registers on the divided clock
-sram_256x256    SRAM wrapper
-clock_gate      Clock-gate wrapper (integrated clock gate with test enable)
-clock_divider   Divide-by-two clock gate and phase register
-reset_sync      Two-stage reset synchronizer
-==============  ==============================================================================
+================  ===============================================================================
+Module            Function
+================  ===============================================================================
+sample_ingest     Packs sample beats into 256-bit words and writes the sample SRAMs
+sample_reader     Fills a pair buffer per antenna and issues one sample and its mirror per cycle
+image_comp        Subtracts the image coefficient times the conjugate mirror sample
+complex_multiply  Four-stage complex multiply with rounding and saturation, shared by three units
+user_lane         Rotates by the user's phase, combines the symbols with the P-matrix signs
+tone_estimator    Writes channel or residual words and forms the correlations
+update_unit       CORDIC phase errors, reciprocal image ratio, new offsets and coefficients
+sequencer         Frame control, passes, iterations, read-out
+est_stream        Reads the channel and residual SRAMs into the estimate stream
+axi_regs          AXI4-Lite slave and registers on the divided clock
+sram_256x256      SRAM wrapper
+clock_gate        Clock-gate wrapper (integrated clock gate with test enable)
+clock_divider     Divide-by-two clock gate and phase register
+reset_sync        Two-stage reset synchronizer
+================  ===============================================================================
 
 There is one ``user_lane`` and one ``tone_estimator`` per lane, and one more
 ``tone_estimator`` for the image residual.
+
+Image compensation, the user lane and the residual estimator each instantiate
+``complex_multiply`` for their four-stage multiply. The correlation multiplies of the
+lane's ``tone_estimator`` round in the stage of their sum, so they are written out there.
 
 2.1 Frame sequence
 ------------------
@@ -411,6 +416,12 @@ ready and valid outputs are low during the clk_axi reset.
 
 Every clock-gate enable is ORed with its domain's reset, so gated registers see clock
 edges during reset.
+
+Each lane and each estimator is clocked through its own clock gate. Its activity
+starts at the go of a pass that includes it and ends at the pass's last issue or at an
+abort. A drain count then keeps the gate open for the samples still in its pipeline,
+and the gate stays closed from then until the next go, through the update, the
+read-out and any gap between frames.
 
 6.3 Modes
 ---------
