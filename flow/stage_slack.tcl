@@ -81,6 +81,9 @@ set stage_map {
     u_image_comp            {beta}                                      -
     u_image_comp            {valid_pipe last_pipe}                      {$bit}
     u_image_comp            {*_2}                                       2
+    u_image_comp            {u_image_multiply.part_*}                   3
+    u_image_comp            {u_image_multiply.sum_*}                    4
+    u_image_comp            {u_image_multiply.product_*}                5
     u_image_comp            {part_* *_3}                                3
     u_image_comp            {product_* *_4}                             4
     u_image_comp            {image_* *_5}                               5
@@ -94,6 +97,9 @@ set stage_map {
     g_lane.u_user_lane      {*_4}                                       4
     g_lane.u_user_lane      {sine_* *_5}                                5
     g_lane.u_user_lane      {*_6}                                       6
+    g_lane.u_user_lane      {u_rotate_multiply.part_*}                  7
+    g_lane.u_user_lane      {u_rotate_multiply.sum_*}                   8
+    g_lane.u_user_lane      {u_rotate_multiply.product_*}               9
     g_lane.u_user_lane      {part_* *_7}                                7
     g_lane.u_user_lane      {product_* *_8}                             8
     g_lane.u_user_lane      {rotated_* *_9}                             9
@@ -121,6 +127,9 @@ set stage_map {
     u_resid_estimator       {drain g_residual.pass_*}                   -
     u_resid_estimator       {g_residual.residual_valid
                              g_residual.residual_last}                  {$bit}
+    u_resid_estimator       {g_residual.u_residual_multiply.part_*}     7
+    u_resid_estimator       {g_residual.u_residual_multiply.sum_*}      8
+    u_resid_estimator       {g_residual.u_residual_multiply.product_*}  9
     u_resid_estimator       {g_residual.part_* g_residual.*_7}          7
     u_resid_estimator       {g_residual.product_* g_residual.power
                              g_residual.*_8}                            8
