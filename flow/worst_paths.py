@@ -444,17 +444,32 @@ def congestion_section(build, count, macro_lef):
     # The router's own words on the same route
     log = build / "logs" / "8_route.log"
     rpt = reports / "8_congestion.rpt"
-    if not log.is_file() or not rpt.is_file():
-        raise ReportError(f"{log} or {rpt}: missing")
-    tight = [line for line in log.read_text().splitlines() if "GRT-9011" in line or "GRT-9010" in line]
+    if not log.is_file():
+        raise ReportError(f"{log}: missing")
+    log_lines = log.read_text().splitlines()
+    tight = [line for line in log_lines if "GRT-9011" in line or "GRT-9010" in line]
     if not tight:
         raise ReportError(f"{log}: no GRT-9010 or GRT-9011 line")
     out.append("The router's own report of the same route::")
     out.append("")
     out.extend("    " + line for line in tight[-2:])
-    overflow = [line.strip() for line in rpt.read_text().splitlines()
-                if line.startswith("violation type") or "comment:" in line or "bbox" in line]
-    out.extend("    " + line for line in overflow[:12])
+
+    # The router writes its overflow report only when an edge is over
+    # capacity, so without one the last congestion table must show none
+    if rpt.is_file():
+        overflow = [line.strip() for line in rpt.read_text().splitlines()
+                    if line.startswith("violation type") or "comment:" in line or "bbox" in line]
+        out.extend("    " + line for line in overflow[:12])
+    else:
+        tables = [index for index, line in enumerate(log_lines) if "GRT-0096" in line]
+        totals = [line for line in log_lines[tables[-1]:] if line.startswith("Total ")][:1] if tables else []
+        if not totals:
+            raise ReportError(f"{rpt}: missing, and {log} has no congestion table")
+        fields = totals[-1].split()
+        if fields[-5:] != ["0", "/", "0", "/", "0"]:
+            raise ReportError(f"{rpt}: missing, while {log} gives overflow: {totals[-1].strip()}")
+        out.append("    " + totals[-1].strip())
+        out.append("    (no overflow report: no gcell edge over capacity)")
     out.append("")
     return out
 
