@@ -1,15 +1,15 @@
 name,figure,value
 yushan_est,bench_iteration_cycles,7783
-yushan_est,cell_area_um2,9116.58
+yushan_est,cell_area_um2,9116.42
 yushan_est,core_area_um2,63723.3
 yushan_est,die_area_um2,65941.8
 yushan_est,excepted_endpoints,8
 yushan_est,exceptions,10
-yushan_est,hold_slack_ns,0.011163
+yushan_est,hold_slack_ns,0.001915
 yushan_est,max_delays_ns,7.82351
 yushan_est,period_ns,0.94117
-yushan_est,power_mw,87.7751
-yushan_est,setup_slack_ns,0.036788
-yushan_est,synth_cells,52712
-yushan_est,timed_endpoints,48558
-yushan_est,wire_length_um,640655
+yushan_est,power_mw,87.5653
+yushan_est,setup_slack_ns,0.033247
+yushan_est,synth_cells,52469
+yushan_est,timed_endpoints,48566
+yushan_est,wire_length_um,632889
