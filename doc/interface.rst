@@ -206,10 +206,9 @@ s_axi_aresetn  AXI slave and registers at reset values; a pending AXI response i
 Both           As rst_n
 =============  ===========================================================================================================================================
 
-The minimum low time is eight clk cycles for ``rst_n`` and four clk_axi cycles (eight
-clk cycles) for ``s_axi_aresetn``. Each reset input passes two synchronizer flip-flops,
-so a reset acts from the second edge of its domain's clock after the input falls and
-ends at the second edge after it rises. The readies can first rise at the following
+Each reset input passes two synchronizer flip-flops, so a reset acts from the second
+edge of its domain's clock after the input falls and ends at the second edge after it
+rises. Section 7.5 gives the minimum lengths. The readies can first rise at the following
 edges, counted from the rising reset input, and a request that a master holds across
 the reset is taken once they do.
 
@@ -227,59 +226,156 @@ the third, so the clk_axi reset ends two clk_axi cycles after the divider starts
 7. Integration
 ==============
 
-The block has one clock input. The parent drives ``clk`` from the tree that also clocks
-the FFT and the detector, so the block edge has no skew budget and the port budgets
-count from the mean clock arrival. A parent AXI4-Lite master runs on clk with a
-half-rate enable aligned by ``axi_phase``. The supply pins are the M9 straps, VDD and
-VSS. Signals use M1 to M7 only, and M8 and M9 carry power.
+The block is a hard macro with one clock input, two supplies and eight scan chains.
+This section gives what the parent needs to place, power, clock, reset, test and time
+it. The figures come from the release run named in the README.
 
-7.1 Hand-off views
+7.1 Outline and pins
+--------------------
+
+The outline is 292.14 by 225.72 um, frozen with the RTL. The block is placed in the R0
+(N) orientation only, because its pin edges face the parent's sample source on the
+west, the estimate sink on the east and the control, AXI4-Lite, test and clock pins on
+the south. The north edge has no pins. The signal pins are minimum-width shapes on M4
+on the west and east edges and on M5 on the south edge, at the positions that the LEF
+abstract gives. The parent must leave the keep-outs of the following table around the
+outline.
+
+=====  =============  ==================  ======================================
+Edge   Pins           Placement keep-out  Reason
+=====  =============  ==================  ======================================
+West   M4, 131 pins   10 um               Pin access for 128 data bits on M4
+East   M4, 262 pins   10 um               Pin access for 256 data bits on M4
+South  M5, 141 pins   10 um               Pin access, clock and reset entry
+North  none           2 um                Spacing to the block's edge shapes
+=====  =============  ==================  ======================================
+
+7.2 Routing over the block
+--------------------------
+
+The parent routes no signal over the block. M1 to M7 are obstructed over the whole
+block except within 10 um of the edge, where only the block's own shapes are
+obstructed, so that the parent's wires can reach the pins. M8 carries the block's
+horizontal power straps, which stand as obstructions, and M9 carries its supply pins.
+The parent joins its supply to the M9 straps from above and adds no M8 or M9 wire over
+the block.
+
+7.3 Power
+---------
+
+The supply pins are the M9 straps VDD and VSS, 1.6 um wide and running north to south,
+each net at a 10 um pitch, VSS from x = 3.86 um and VDD from x = 8.86 um. The IR-drop
+figure assumes micro-bumps on a 50 um pitch per rail, VDD and VSS interleaved. VDD
+bumps stand at x = 25 + 50i um and y = 25 + 50j um from the block's origin, and VSS
+bumps at x = 50 + 50i um and y = 50 + 50j um, 24 VDD and 20 VSS bumps in all. Each
+stands on a 16 um pad that feeds the M9 strap segments of its own net beneath it. The
+whole 2% static IR-drop budget belongs to this level, and the block's figure of 1.25%
+(8.7 mV, at the workload's power with each SRAM at 4 mW) uses 62% of it. The drop in
+the bumps, the package and any parent grid ahead of the bumps must fit in the rest.
+
+7.4 Clock
+---------
+
+The parent drives ``clk`` from the tree that also clocks the FFT and the detector, so
+the block edge has no skew budget and the port budgets of section 1.1 count from the
+mean clock arrival at the block's registers. The timing views give that arrival as the
+block's own clock tree delay, a mean of 200.6 ps and at most 221.8 ps at the slow
+corner. The block makes clk_axi itself by dividing clk by two, and a parent AXI4-Lite
+master runs on clk with a half-rate enable aligned by the ``axi_phase`` output
+(section 5.2). The clk_axi registers' mean arrival lies within 30 ps of clk's.
+
+7.5 Reset sequence
 ------------------
 
-``make views`` writes the views of the routed block from its final database and
-extracted parasitics. They are listed in the following table, with their paths under
-the build folder.
+Both resets are asserted together at power-up and held while ``clk`` runs. ``rst_n``
+resets the whole block and ``s_axi_aresetn`` the AXI4-Lite slave and its registers
+alone. The minimum low times are given in the following table, and they cover the two
+synchronizer stages, the clock gates' latch cycle, the divider's start and the deepest
+handshake register behind each port.
+
+=================  ======================================  ==============================
+Reset              Minimum low time                        Clock needed while low
+=================  ======================================  ==============================
+rst_n              8 clk cycles                            clk
+s_axi_aresetn      4 clk_axi cycles (8 clk cycles)         clk
+=================  ======================================  ==============================
+
+Section 6 gives what each reset does at the ports and when the readies first rise.
+
+7.6 Scan
+--------
+
+Every register is on one of eight scan chains, shifted on ``clk`` with ``test_mode`` and
+``scan_en`` at 1 and clk at up to 200 MHz. In test mode every clock gate and the
+divider pass every pulse, so the whole block shifts on one clock. ``test_mode`` must be
+0 and ``scan_en`` 0 in functional operation. Each chain runs from ``scan_in[c]`` to
+``scan_out[c]``. The kit's scan flip-flop has an inverted output only, so each chain of
+1,303 flip-flops delivers its bits inverted. A lockup latch where a chain passes from
+one clock branch to another adds no shift cycle. The chains are given in the following
+table.
+
+=====  ===========  ============  ==========  ==============
+Chain  Input        Output        Flip-flops  Lockup latches
+=====  ===========  ============  ==========  ==============
+0      scan_in[0]   scan_out[0]   1,303       1
+1      scan_in[1]   scan_out[1]   1,303       1
+2      scan_in[2]   scan_out[2]   1,303       0
+3      scan_in[3]   scan_out[3]   1,303       0
+4      scan_in[4]   scan_out[4]   1,303       1
+5      scan_in[5]   scan_out[5]   1,303       0
+6      scan_in[6]   scan_out[6]   1,303       0
+7      scan_in[7]   scan_out[7]   1,303       0
+=====  ===========  ============  ==========  ==============
+
+7.7 Hand-off views
+------------------
+
+The views for integration are committed in the ``views`` folder. They are generated by
+``make views`` from the routed database and its extracted parasitics and renewed only
+by ``make copy_views``, and each sign-off run proves them equal to the views it builds.
+The GDS, the routed netlist and the parasitics are build products of ``make signoff``
+under the build folder. The views are listed in the following table.
 
 ==========  ============================  ========================================================
 View        File                          Content
 ==========  ============================  ========================================================
+Abstract    views/yushan_est.lef          Pins, obstructions and supply pins
+Timing      views/yushan_est_CORNER.lib   One cell, ``yushan_est``, at each corner of section 7.8
+SDC         views/yushan_est.sdc          Functional mode as signed off
 Layout      final/yushan_est.gds          Standard cells and SRAMs merged under the routed design
 Netlist     final/yushan_est.v            Routed netlist without taps and fill
 Parasitics  final/yushan_est.spef         Extracted from the routed wires
-Abstract    views/yushan_est.lef          Pins, obstructions and supply pins
-Timing      views/yushan_est_CORNER.lib   One cell, ``yushan_est``, at each corner of section 7.2
-SDC         views/yushan_est.sdc          Functional mode as signed off
 ==========  ============================  ========================================================
-
-The abstract is 292.14 by 225.72 um. Its signal pins lie on M4 on the west and east
-edges and on M5 on the south edge, on the edges that section 1 gives. M1 to M7 are
-closed beyond 10 um from the edge, and the M8 straps stand as obstructions. VDD and
-VSS are 1.6 um M9 straps running north to south, each net at a 10 um pitch, VSS from
-x = 3.86 um and VDD from x = 8.86 um.
 
 The timing views give every port's arcs and checks against ``clk``, and the block's
 own clock tree as the minimum and maximum tree delays of ``clk``. The AXI4-Lite ports
 are also timed against clk, because clk_axi is made inside the block, so their setup is
 checked over one clk period. The parent can give these paths two clk periods for
 setup, with hold checked at the launching edge, in the phase that ``axi_phase`` marks
-(section 5.2). The arcs carry no
-on-chip-variation derate and no input driver, so the parent applies its own 5% derate
-and its own drivers. Before the parent's clock tree is built, each corner's view should
-be read in a timing session of its own, because with several corners and ideal clocks
-the timer took the slow view's clock tree delay at every corner.
+(section 5.2). The arcs carry no on-chip-variation derate and no input driver, so the
+parent applies its own 5% derate and its own drivers. Each corner's view should be read
+in a timing session of its own, because with several corners loaded the timer took the
+slow view's clock tree delay at every corner.
+
+Port hold is met with 1.9 ps to spare at the fast corner on ``scan_in`` and 6.9 ps on
+``sample_data``, over an 8 ps hold uncertainty. The parent's flat timing should be
+checked at those ports first.
+
+The SRAMs have a typical timing view only, which serves every corner with a 10% derate.
+Arcs of the block's views whose paths pass through an SRAM are therefore estimates, and
+so are the power and IR-drop figures, which take each SRAM at 4 mW.
 
 The SDC holds the functional mode as the block was signed off, in ps and fF: clocks,
 margins, derates, port delays, the BUFx4_ASAP7_75t_L driver and the 4 fF load. Its port
 delays refer to the register clock pin whose arrival lies nearest the mean at the slow
 corner, which stands for the mean arrival of section 1.1.
 
-7.2 Corners
+7.8 Corners
 -----------
 
 Each timing view is written in a session of its own from the same parasitics, at the
 corners in the following table. Each file's library is named after its corner
-(``yushan_est_slow`` and so on). The SRAM has a typical view only, which serves every
-corner.
+(``yushan_est_slow`` and so on).
 
 ========  ==========  ======  ===========  ============================
 Corner    Cells       Supply  Temperature  File
