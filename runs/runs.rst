@@ -73,9 +73,20 @@ detailed router's violation count.
      - 0
      - 59,859 cells, 54.1%
      - `05_release_rebuild.rst`_
+   * - 6
+     - 0722749, one lane
+     - Routed, whole sign-off (faults failed, passed on rerun)
+     - +33.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 59,448 cells, 54.1%
+     - `06_closure.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
 .. _03_first_signoff.rst: 03_first_signoff.rst
 .. _04_port_buffers.rst: 04_port_buffers.rst
 .. _05_release_rebuild.rst: 05_release_rebuild.rst
+.. _06_closure.rst: 06_closure.rst
