@@ -28,7 +28,7 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci signoff release record clean FORCE
+.PHONY: equivalence early bench check ci signoff release formal record clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -75,7 +75,7 @@ early: $(EARLY_DEF)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench place equivalence early check
+ci: bench place equivalence early check formal
 
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
@@ -89,6 +89,12 @@ signoff: final gds views
 # Every result rebuilt from the committed files, signed off at the release bars
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# The update unit's first-pass register read inverted changes no output
+formal:
+	mkdir -p build/formal
+	cd tb/formal && sby -f update_first.sby -d $(CURDIR)/build/formal/update_first
+	grep -q PASS build/formal/update_first/status
 
 # Renews runs/signoff.csv from a whole run, outside CI
 record: final gds
