@@ -68,3 +68,14 @@ name    = "bvalid_no_reset"
 patch   = "tests/faults/bvalid_no_reset.patch"
 command = "make four_state"
 says    = "unknown AXI output"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "view_pin_dropped"
+build   = "python3 tests/faults/view_pin_dropped.py"
+command = "make -o build/yushan_est/final/yushan_est.v THREADS=1 read_views"
+says    = "1 missing: est_last"
+needs   = ["build/yushan_est/final/yushan_est.v"]
