@@ -21,6 +21,13 @@ says    = "flush=0"
 needs   = ["build/yushan_est/6_place.odb"]
 
 [[fault]]
+name    = "die_widened"
+build   = "tools/edit_database.sh tests/faults/die_widened.tcl"
+command = "make -o build/yushan_est/6_place.odb THREADS=1 check"
+says    = "FAIL  outline"
+needs   = ["build/yushan_est/6_place.odb"]
+
+[[fault]]
 name    = "scan_link_skip"
 build   = "tools/edit_database.sh tests/faults/scan_link_skip.tcl"
 command = "make -o build/yushan_est/6_place.odb THREADS=1 check"
