@@ -83,6 +83,16 @@ detailed router's violation count.
      - 0
      - 59,448 cells, 54.1%
      - `06_closure.rst`_
+   * - 7
+     - ed87cb3 (v1.0), one lane
+     - Clean rebuild, SIGNOFF PASS at the release bars
+     - +33.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 59,448 cells, 54.1%
+     - `07_release.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -90,3 +100,4 @@ detailed router's violation count.
 .. _04_port_buffers.rst: 04_port_buffers.rst
 .. _05_release_rebuild.rst: 05_release_rebuild.rst
 .. _06_closure.rst: 06_closure.rst
+.. _07_release.rst: 07_release.rst

@@ -15,13 +15,17 @@ abstract, Liberty at the slow, typical and fast corners, and the integration SDC
 committed in [views/](views), and the integrator's notes are section 7 of
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run 6](doc/images/layout.png)
+![Routed layout, runs 6 and 7](doc/images/layout.png)
 
 ## Targets and results
 
-The measured figures come from run 6 ([runs/06_closure.rst](runs/06_closure.rst)),
-the whole sign-off of commit 0722749 and the project's own checks on the same
-database. The figures that the project's own scripts give are marked (own).
+The measured figures come from run 7 ([runs/07_release.rst](runs/07_release.rst)),
+the release run: a clean checkout of commit ed87cb3 (tag v1.0) rebuilt by `make
+release`, signed off at the release bars, with the project's own checks on the same
+database. Its routed DEF is byte for byte that of run 6
+([runs/06_closure.rst](runs/06_closure.rst)), whose record gives the worst paths,
+the congestion and the before-and-after figures against run 4. The figures that the
+project's own scripts give are marked (own).
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -40,15 +44,15 @@ database. The figures that the project's own scripts give are marked (own).
 | Pipeline register fanout after placement (own) | at most 32 loads | largest 27 loads |
 | Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 (`FIGURE iteration_cycles`) |
 | Cells at synthesis | about 50,000 | 52,469 (one lane) |
-| Sign-off verdict | SIGNOFF PASS | see Status |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars (31 passed) |
 
 ## Status
 
-Release 1.0. Run 6 passed every sign-off check but the planted faults, on which the
-per-stage slack script failed its clean copy (the shared multiply's registers had no
-stage); with the script corrected the faults check passed on the same database, and
-so did every own check. `signoff/pending` holds no rows, and there is no
-`tb/pending`.
+Release 1.0 is commit ed87cb3, tagged v1.0. Its release run ended in SIGNOFF PASS at
+the release bars with 31 checks passed and three not applicable (frozen, antenna,
+levels), and every own check passed on the same database. The commits after the tag
+add a ninth planted fault, the run records and notes. `signoff/pending` holds no
+rows, and there is no `tb/pending`.
 
 RTL freeze was declared at commit 5b92e21, with the outline recorded in
 [runs/04_port_buffers.rst](runs/04_port_buffers.rst). The outline is now a fixed
