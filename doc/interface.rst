@@ -253,12 +253,13 @@ North  none           2 um                Spacing to the block's edge shapes
 7.2 Routing over the block
 --------------------------
 
-The parent routes no signal over the block. M1 to M7 are obstructed over the whole
-block except within 10 um of the edge, where only the block's own shapes are
-obstructed, so that the parent's wires can reach the pins. M8 carries the block's
-horizontal power straps, which stand as obstructions, and M9 carries its supply pins.
-The parent joins its supply to the M9 straps from above and adds no M8 or M9 wire over
-the block.
+The parent routes no signal over the block. Beyond 10 um from the edge the LEF
+obstructs M1 to M7 in merged areas that leave only slits of about 2 um where a layer
+carries no metal of the block, and the parent must not route through those slits.
+Within 10 um of the edge the LEF gives the block's own shapes, so that the parent's
+wires can reach the pins. M8 carries the block's horizontal power straps, which stand
+as obstructions, and M9 carries its supply pins. The parent joins its supply to the M9
+straps from above and adds no M8 or M9 wire over the block.
 
 7.3 Power
 ---------
