@@ -30,7 +30,7 @@ set code [dict get $corner_codes $view_corner]
 foreach lib $lib_files {
     read_liberty [string map [list _SS_ _${code}_] $lib]
 }
-read_db [stage_file 9_final odb]
+read_db [flow_env VIEW_DB [stage_file 9_final odb]]
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------

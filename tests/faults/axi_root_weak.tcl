@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
-read_db [stage_file 9_final odb]
+set stage [flow_env FAULT_STAGE 9_final]
+read_db [stage_file $stage odb]
 set block [ord::get_db_block]
 set weak  [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 
@@ -19,4 +20,4 @@ foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     }
 }
 
-write_db [stage_file 9_final odb]
+write_db [stage_file $stage odb]

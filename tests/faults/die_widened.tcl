@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
-read_db [stage_file 6_place odb]
+set stage [flow_env FAULT_STAGE 6_place]
+read_db [stage_file $stage odb]
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
@@ -14,4 +15,4 @@ set width [expr {round(0.216 * [$block getDbUnitsPerMicron])}]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $width}] [$die yMax]]
 puts "die now [[$block getDieArea] dx] by [[$block getDieArea] dy] database units"
 
-write_db [stage_file 6_place odb]
+write_db [stage_file $stage odb]

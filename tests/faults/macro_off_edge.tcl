@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
-read_db [stage_file 6_place odb]
+set stage [flow_env FAULT_STAGE 6_place]
+read_db [stage_file $stage odb]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -18,4 +19,4 @@ $macro setLocation $x [expr {$y - round(2 * 1.08 * $dbu)}]
 $macro setPlacementStatus $status
 puts "moved [$macro getName] to [$macro getLocation]"
 
-write_db [stage_file 6_place odb]
+write_db [stage_file $stage odb]

@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
-read_db [stage_file 6_place odb]
+set stage [flow_env FAULT_STAGE 6_place]
+read_db [stage_file $stage odb]
 set block [ord::get_db_block]
 
 # Flip-flops 100 to 102 of chain 3, from the chain list
@@ -27,4 +28,4 @@ $scan_in disconnect
 $scan_in connect $link
 puts "[$third getName]/SI now on [$link getName]"
 
-write_db [stage_file 6_place odb]
+write_db [stage_file $stage odb]

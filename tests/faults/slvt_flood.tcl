@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
-read_db [stage_file 9_final odb]
+set stage [flow_env FAULT_STAGE 9_final]
+read_db [stage_file $stage odb]
 set db    [ord::get_db]
 set count 0
 set swapped 0
@@ -23,4 +24,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "swapped $swapped of $count LVT cells"
 
-write_db [stage_file 9_final odb]
+write_db [stage_file $stage odb]
