@@ -68,10 +68,11 @@ and starts loading. A ``frame_users`` of 0 is taken as 1, and 5 to 7 as 4.
 ``frame_abort`` is sampled in every cycle. While the block loads samples or runs its
 iterations, a high ``frame_abort`` ends the frame. The block returns to idle within a
 few cycles, sends no estimate and gives no ``frame_done``, and sets the ABORTED status
-bit. While the block is idle or reading out its estimates, ``frame_abort`` is ignored, and a
-read-out always completes. The read-out starts in the cycle after the last update ends,
-five cycles before ``est_valid`` first rises, so an abort in those five cycles is
-ignored too.
+bit. Every clock gate of the datapath is closed from the 31st cycle after
+``frame_ready`` rises (specification, section 8.1). While the block is idle or reading
+out its estimates, ``frame_abort`` is ignored, and a read-out always completes. The
+read-out starts in the cycle after the last update ends, five cycles before
+``est_valid`` first rises, so an abort in those five cycles is ignored too.
 
 ``frame_done`` is high for one cycle, the cycle after the beat with ``est_last`` is
 accepted. ``frame_ready`` rises in the same cycle.

@@ -417,11 +417,13 @@ ready and valid outputs are low during the clk_axi reset.
 Every clock-gate enable is ORed with its domain's reset, so gated registers see clock
 edges during reset.
 
-Each lane and each estimator is clocked through its own clock gate. Its activity
-starts at the go of a pass that includes it and ends at the pass's last issue or at an
-abort. A drain count then keeps the gate open for the samples still in its pipeline,
-and the gate stays closed from then until the next go, through the update, the
-read-out and any gap between frames.
+Each lane and each estimator is clocked through its own clock gate, and image
+compensation runs on the ungated clock. A unit's activity starts at the go of a pass
+that includes it and ends at the pass's last issue or at an abort. A drain count then
+keeps the gate open for the samples still in its pipeline, and the gate stays closed
+from then until the next go, through the update, the read-out and any gap between
+frames. This holds after an abort as after a completed pass. The lane's gate closes
+at cycle 12 after the last issue, and both estimators' at cycle 32 (section 8.1).
 
 6.3 Modes
 ---------
@@ -514,3 +516,72 @@ a 16 um pad. Each SRAM counts 4 mW, an estimate since the models carry no power.
 ---------
 
 LVT is the main flavour. SLVT is used only where timing needs it, at most 28% of cells.
+
+8. Release 1.1 changes
+======================
+
+Release 1.1 is an ECO on the routed database of release 1.0. It changes when the user
+lane's and the residual estimator's clock gates close, and nothing else. Every output,
+the 18-cycle latency and the iteration time are as in release 1.0.
+
+8.1 Clock gates
+---------------
+
+A gate is open while its unit is active and for its drain count after that, and closed
+otherwise, apart from reset and the one cycle at each go in which an estimator clears
+its sums. The residual estimator's gate follows its activity and drain count alone. It
+keeps the pass's enable for the samples that reach it after the activity has ended,
+but that enable no longer holds the gate open.
+
+Cycles are counted as in section 5, from the pass's last issue (cycle 0). After an
+abort they are counted from the first cycle in which the block is idle again, which is
+the cycle in which ``frame_ready`` rises (cycle 0 of the abort). A gate closed from
+cycle n passes the clock edge of cycle n and no later one. The gates are given in the
+following table, with the cycles after an abort in parentheses.
+
+===================  ========================================  ============  ======  ===========
+Gate                 Activity start                            Activity end  Drain   Closed from
+===================  ========================================  ============  ======  ===========
+User lane            First issue of a pass with a user for it  2 (1)         10      12 (11)
+Lane estimator       Go of a pass with a user for the lane     1 (0)         31      32 (31)
+Residual estimator   Go of the first pass of an iteration      1 (0)         31      32 (31)
+Image compensation   Not gated
+===================  ========================================  ============  ======  ===========
+
+Assertions in the RTL check each closing cycle of the table for the lane and the
+residual estimator, after a pass and after an abort, and that each gate is open while
+a sample is in the pipeline behind it.
+
+8.2 Lane drain depth
+--------------------
+
+The lane's gated registers run from edge 2 to edge 12 of a sample (section 4.1). The
+sequencer ends the lane's activity when the reader reports the last issue, at cycle 1,
+and the lane registers it once more, so the lane's own activity falls at cycle 2. The
+last sample loads the lane's edge-12 registers at cycle 12, so the gate enable must
+stay high from cycle 2 to cycle 11, which is the drain count of ten cycles. The lane
+estimator reads the lane's estimate and symbol terms from cycle 13 to cycle 16. These
+registers load only on a new estimate, so the closed gate holds them for it.
+
+8.3 After an abort
+------------------
+
+An abort ends the activity of every lane and estimator at cycle 0 of the abort. The
+reader still issues the samples of cycles 0 and 1, which the lane no longer takes, so
+the lane's last sample is that of cycle -1 and the drain of section 8.2 covers it. The
+residual estimator takes the samples of cycles 0 and 1, because it keeps the enable
+that it took with the pass's first sample. They reach it by cycle 7 and its last
+gated register by cycle 15, within its drain of 31 cycles. The lane estimator's last
+estimate arrives at cycle 11 and its last sums at cycle 19, also within its drain.
+
+8.4 Release 1.0 behaviour
+-------------------------
+
+In release 1.0 the lane's drain count was 15 cycles, so its gate closed at cycle 17
+after a pass and at cycle 16 after an abort. The residual estimator's gate stayed open
+from the pass's first sample until the pass's last sample reached it, so it closed at
+cycle 38 after a pass. An aborted pass never delivers that last sample, so after an
+abort in mid-pass the gate stayed open until the next frame's first pass. Release 1.1
+therefore saves five cycles of the lane's clock and six of the residual estimator's
+at the end of every pass that includes them, and the residual estimator's clock from
+cycle 31 of an abort to the next frame's first pass.
