@@ -81,9 +81,11 @@ sources: $(BUILD)/9_final.odb
 
 .PHONY: image
 
-# The README's picture, from the final DEF
+# The layout picture, from the final DEF, under build/ until make pictures
+# copies it
 image: $(BUILD)/final/yushan_est.def
-	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/doc/images/layout.png \
+	mkdir -p $(BUILD)/reports
+	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/$(BUILD)/reports/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl > $(CHECK_LOGS)/image.log 2>&1 \
 	  || { tail -20 $(CHECK_LOGS)/image.log; exit 1; }
 
@@ -112,10 +114,10 @@ worst_paths: $(BUILD)/8_route.odb $(BUILD)/reports/8_congestion_base.tsv
 	  --output $(PATHS_FILE)
 	@echo "wrote $(PATHS_FILE)"
 
-# The congestion picture beside the README's layout picture
+# The congestion picture, under build/ until make pictures copies it
 congestion_image: $(BUILD)/8_route.odb $(BUILD)/reports/8_congestion_base.tsv
 	mkdir -p $(CHECK_LOGS)
-	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/doc/images/congestion.png \
+	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(CURDIR)/$(BUILD)/reports/congestion.png \
 	  IMAGE_LABEL="$(IMAGE_LABEL)" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_image.tcl \
 	  > $(CHECK_LOGS)/congestion_image.log 2>&1 \
 	  || { tail -20 $(CHECK_LOGS)/congestion_image.log; exit 1; }

@@ -11,13 +11,14 @@ set -euo pipefail
 
 seed=${1:-1}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-out=build/four_state
+design=${DESIGN_JSON:-design.json}
+out=${FOUR_STATE_DIR:-build/four_state}
 mkdir -p $out
 
-# Sources
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $out/files.f
+# Sources, then the SRAM model and the bench
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $design > $out/files.f
 echo tb/fakeram7_256x256.sv >> $out/files.f
-echo tb/yushan_est_tb.sv >> $out/files.f
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $design >> $out/files.f
 echo "-v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $out/files.f
 
 # Simulation from unknown state. The simulator exits with 1 on a failed
