@@ -28,13 +28,15 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci signoff release formal record clean FORCE
+.PHONY: equivalence early bench check ci signoff signoff_base release release_base formal record
+.PHONY: pictures clean FORCE
 all: synth
 
 include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/release_eco.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -75,12 +77,18 @@ early: $(EARLY_DEF)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench place equivalence early check formal
+# Release 1.1 in CI: the patched copy's bench, mutants and coverage, then the
+# base rebuilt to its routed database, the ECO stages, the equivalence of the
+# ECO's netlist with the patched RTL and the floorplan and scan targets
+ci: bench place equivalence early check formal eco_bench eco_final eco_equivalence eco_check
 
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
 
-signoff: final gds views
+# Release 1.0 and release 1.1, the ECO on 1.0's routed database
+signoff: signoff_base signoff_eco
+
+signoff_base: final gds views
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k $(OWN_CHECKS) worst_paths congestion_image || touch $(BUILD)/signoff.failed
@@ -90,15 +98,25 @@ signoff: final gds views
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# Release 1.0 alone
+release_base:
+	$(MAKE) signoff_base SIGNOFF_FLAGS=--release
+
+# The pictures of the documents, renewed only here from the last build
+pictures:
+	cp $(ECO_BUILD)/reports/layout.png doc/images/layout.png
+	cp $(BUILD)/reports/congestion.png doc/images/congestion.png
+
 # The update unit's first-pass register read inverted changes no output
 formal:
 	mkdir -p build/formal
 	cd tb/formal && sby -f update_first.sby -d $(CURDIR)/build/formal/update_first
 	grep -q PASS build/formal/update_first/status
 
-# Renews runs/signoff.csv from a whole run, outside CI
-record: final gds
+# Renews runs/signoff.csv from whole runs of both releases, outside CI
+record: final gds views eco_final eco_gds eco_views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
 
 clean:
-	rm -rf $(BUILD) build/signoff/bench build/signoff/early
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench

@@ -8,7 +8,8 @@ Yushan-EST Design Review
 The architecture plan was reviewed against the requirements by reviewers with no part in
 it, who worked concrete cases through it. A second reading of the plan added the sample
 stream case S1. Each finding is given in the following table with its failing case, its
-severity, the fix and the test or run that covers it.
+severity, the fix and the test or run that covers it. The findings of release 1.1, an
+ECO on release 1.0's routed database, are given in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +116,116 @@ severity, the fix and the test or run that covers it.
      - Assertions that each gate is open while a sample is in its pipeline and that
        every lane's gate enable is low once the sequencer has idled 17 cycles. Run
        ``gaps``: back-to-back frames and random gaps, bit-exact.
+
+2. Release 1.1
+==============
+
+Release 1.1 changes the released block by an ECO. The plan of the ECO was read before
+any work on it, and the findings of that reading are E1 to E5. E6 to E12 are the faults
+of release 1.0 that the ECO mends, and the faults found while it was made. Each is given
+in the following table in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A base taken from a release tag fails, because the repository keeps only its
+       branch and no tag.
+     - Serious
+     - The base is release 1.0's routed database, rebuilt by ``make final`` from the
+       unchanged tree. ``make eco_base`` copies it only when the MD5 of its DEF equals
+       that of run 7, and stops with a message otherwise.
+     - ``eco/base.md5``, the fault ``base_changed``, run 8.
+   * - E2
+     - With the RTL edited in place, ``make signoff`` lays the new RTL out from scratch in
+       ``build/yushan_est``. Either a new layout is signed off, whose frozen placement
+       fails on almost every cell, or make overwrites the ECO. ``make copy_views`` would
+       overwrite release 1.0's views, and the faults name release 1.0's databases.
+     - Serious
+     - The RTL and bench changes are patches in ``eco/``, applied to a copy in
+       ``build/yushan_est_eco``, with their own synthesis, configuration, faults and
+       views (``views/eco``).
+     - Both configurations signed off in run 8. Release 1.0's DEF unchanged.
+   * - E3
+     - The dont-use list bars the kit's delay cells, and the scan check follows a scan
+       input back through buffers and inverters only, so a delay cell behind
+       ``scan_in`` fails every chain.
+     - Minor
+     - The hold stage adds ``BUFx2_ASAP7_75t_L`` cells, which the check follows and the
+       dont-use list allows. Neither changes.
+     - The own scan check on the ECO database (10,424 of 10,424 flip-flops on their
+       chains) and the scan shift simulation.
+   * - E4
+     - A resized cell that detailed placement moves fails the frozen check's placement.
+     - Minor
+     - Every cell of release 1.0 is locked around each legalization, and a cell is
+       resized only where its new master fits in place. The ECO resized none.
+     - Sign-off check ``frozen`` (placement, clock tree) in run 8.
+   * - E5
+     - The router moves untouched neighbours and clock trunks, and the frozen check's
+       clock tree item compares only cells, places and sinks, so a claim that only the
+       touched nets change cannot be shown.
+     - Minor
+     - Each stage reports every net whose wires differ from its start, with the clock
+       nets among them named, and the clock figures come from the own clock check.
+     - Stage reports in run 8 (no clock net rerouted), the own clock check.
+   * - E6
+     - After an abort in mid-pass the residual estimator's clock gate stays open until the
+       next frame's first pass, because the aborted pass's last sample never arrives.
+     - Minor
+     - The gate follows the estimator's activity and drain count alone (specification,
+       section 8).
+     - Assertion that the gate is closed 31 cycles after an abort. Runs ``abort`` and
+       ``abort_points``.
+   * - E7
+     - A lane's gate closes 16 cycles after a pass's last issue, where its pipeline has
+       drained after 11.
+     - Minor
+     - The lane's drain count is 10 cycles, from the pipeline's depth (specification,
+       section 8.2).
+     - Assertions that the gate is closed 12 cycles after the last issue and open while
+       a sample is in the lane. A drain of 9 fails the second.
+   * - E8
+     - Hold at FF is +1.9 ps on ``scan_in[1]`` and +6.9 ps on ``sample_data[50]``, and
+       the parent's flat timing reads hold inside a block 4 to 6 ps worse, so these
+       ports would fail there.
+     - Serious
+     - A buffer behind each scan and sample input, and ahead of any endpoint still short,
+       to at least +10 ps at every corner.
+     - Sign-off goal ``hold_slack_ns`` at least 0.010 in the ECO's configuration.
+   * - E9
+     - The layout has no spare cells, so no later change can be made in the metal layers
+       alone.
+     - Minor
+     - 182 tied spare cells in 13 groups near the units' registers (specification,
+       section 8.5).
+     - Stage report of ``12_spares``. Sign-off checks ``structure`` and ``frozen``.
+   * - E10
+     - Mutant 99, the lane's gate enable term inverted, survives, because it changes only
+       power and mutant runs carry no assertions.
+     - Minor
+     - None in the design. The bench cannot observe a gate enable at the ports.
+     - Listed in the README as a known limit.
+   * - E11
+     - The fixed-latency assertion expects a channel word from samples that the reader
+       issues in the two cycles after an abort and the lanes drop. The ``abort`` run with
+       bench seeds 16, 22 and 23 fails it, on release 1.0's RTL too.
+     - Minor
+     - The assertion counts a lane's word only while the lane takes samples. The function
+       is unchanged.
+     - Run ``abort`` with bench seeds 1 to 48. A write enable held low for one word still
+       fails the assertion.
+   * - E12
+     - ``make signoff`` on a clean clone rewrote the committed congestion picture without
+       its run label, so a release run left the checkout changed.
+     - Minor
+     - The pictures are written under ``build/`` and copied into ``doc/images`` only by
+       ``make pictures``.
+     - Run 8: the checkout is clean after ``make release``.
+

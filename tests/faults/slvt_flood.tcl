@@ -13,7 +13,7 @@ set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(\w+)_ASAP7_75t_L$} $name -> base] || [string match TAPCELL* $name]
-        || [string match FILLER* $name] || [string match DECAP* $name]} {
+        || [string match FILLER* $name] || [string match DECAP* $name] || [$inst isDoNotTouch]} {
         continue
     }
     set twin [$db findMaster ${base}_ASAP7_75t_SL]
