@@ -520,9 +520,12 @@ LVT is the main flavour. SLVT is used only where timing needs it, at most 28% of
 8. Release 1.1 changes
 ======================
 
-Release 1.1 is an ECO on the routed database of release 1.0. It changes when the user
-lane's and the residual estimator's clock gates close, and nothing else. Every output,
-the 18-cycle latency and the iteration time are as in release 1.0.
+Release 1.1 is an ECO on the routed database of release 1.0. Its RTL change alters only
+when the user lane's and the residual estimator's clock gates close. Every output, the
+18-cycle latency and the iteration time are as in release 1.0. The layout also gains
+hold buffers behind the scan and sample inputs and groups of spare cells (sections 8.5
+and 8.6). The outline, the pins, the clock tree and the place of every cell of release
+1.0 are kept.
 
 8.1 Clock gates
 ---------------
@@ -585,3 +588,67 @@ abort in mid-pass the gate stayed open until the next frame's first pass. Releas
 therefore saves five cycles of the lane's clock and six of the residual estimator's
 at the end of every pass that includes them, and the residual estimator's clock from
 cycle 31 of an abort to the next frame's first pass.
+
+8.5 Input hold
+--------------
+
+The parent's flat timing reads hold inside a block 4 to 6 ps worse than the block's own
+timing, so every hold path of release 1.1 keeps at least +10 ps after the 8 ps hold
+uncertainty, at every corner and in both modes. A ``BUFx2_ASAP7_75t_L`` stands behind the
+port buffer of each scan and sample input (``scan_in``, ``sample_data``,
+``sample_valid`` and ``sample_first``, 138 inputs), and 14 more stand ahead of internal
+endpoints that were still short. Each was placed only where the path had at least 70 ps
+of setup to spare, and the scan check follows a chain through them as through any
+buffer. Setup at SS stays within 5 ps of release 1.0's, and the inputs stay within their
+budgets of section 1.1 of the interface.
+
+8.6 Spare cells
+---------------
+
+Release 1.1 holds 182 spare cells for later changes in the metal layers alone. They stand
+in 13 groups of 14, each where one unit's registers are densest and the router has
+tracks left, and each group has its own tie cell. Every input is tied low, every output
+is open, and the cells are kept from optimization. A group holds the cells of the
+following table.
+
+====================  =====  ===============================================
+Cell                  Count  Use
+====================  =====  ===============================================
+INVx2_ASAP7_75t_L     2      Inverter
+NAND2x1_ASAP7_75t_L   2      Two-input NAND
+NOR2x1_ASAP7_75t_L    2      Two-input NOR
+NAND3x1_ASAP7_75t_L   1      Three-input NAND
+NOR3x1_ASAP7_75t_L    1      Three-input NOR
+AO22x1_ASAP7_75t_L    2      AND-OR, and a multiplexer with one inverter
+AOI21x1_ASAP7_75t_L   1      AND-OR-invert
+OAI21x1_ASAP7_75t_L   1      OR-AND-invert
+BUFx2_ASAP7_75t_L     1      Buffer
+TIELOx1_ASAP7_75t_L   1      Tie cell of the group's inputs
+====================  =====  ===============================================
+
+The kit has no multiplexer cell, so the AND-OR cells stand in for one. There are no
+spare flip-flops. A clocked spare would add a sink to a leaf net of the signed-off
+clock tree, an unclocked one would leave a register without a clock, and neither could
+join a scan chain without changing the chains of the interface. The groups are centred
+at the places of the following table, in um from the die's lower left corner.
+
+==========  ==========================  =======  =======
+Group       Unit                        x        y
+==========  ==========================  =======  =======
+lane0       g_lane[0].u_user_lane       167.35   134.73
+lane1       g_lane[0].u_user_lane       124.04   91.80
+tone0       g_lane[0].u_tone_estimator  178.15   92.07
+resid0      u_resid_estimator           253.75   102.33
+image0      u_image_comp                124.15   145.80
+update0     u_update_unit               113.35   48.60
+update1     u_update_unit               156.55   48.60
+sequencer0  u_sequencer                 134.95   70.20
+axi0        u_axi_regs                  91.75    59.40
+reader0     u_sample_reader             37.58    113.40
+reader1     u_sample_reader             91.80    135.00
+ingest0     u_sample_ingest             26.95    102.60
+stream0     u_est_stream                275.35   113.13
+==========  ==========================  =======  =======
+
+The cells of a group are named ``spare_GROUP_*``, and their tie net
+``spare_GROUP_low``.

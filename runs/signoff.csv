@@ -13,3 +13,17 @@ yushan_est,setup_slack_ns,0.033247
 yushan_est,synth_cells,52469
 yushan_est,timed_endpoints,48566
 yushan_est,wire_length_um,632889
+yushan_est_eco,bench_iteration_cycles,7783
+yushan_est_eco,cell_area_um2,9146.3
+yushan_est_eco,core_area_um2,63723.3
+yushan_est_eco,die_area_um2,65941.8
+yushan_est_eco,excepted_endpoints,8
+yushan_est_eco,exceptions,10
+yushan_est_eco,hold_slack_ns,0.012549
+yushan_est_eco,max_delays_ns,7.82351
+yushan_est_eco,period_ns,0.94117
+yushan_est_eco,power_mw,87.5691
+yushan_est_eco,setup_slack_ns,0.033245
+yushan_est_eco,synth_cells,52802
+yushan_est_eco,timed_endpoints,48566
+yushan_est_eco,wire_length_um,633384

@@ -10,14 +10,20 @@ include = ["signoff/yushan_est.limits.toml", "signoff/yushan_est.common.toml",
 name    = "yushan_est_eco"
 design  = "eco/design.json"
 
+# Another build folder or power run: signoff run ... -D build=FOLDER, or
+# -D workload=test=gaps for the idle-heavy case
 [vars]
-build = "build/yushan_est_eco"
+build    = "build/yushan_est_eco"
+workload = "test=workload"
 
 # The patched copy's synthesis is the reference of the equivalence check
 [files]
 synth = "$build/synth/yushan_est.v"
 def   = "$build/final/yushan_est.def"
 gds   = "$build/final/yushan_est.gds"
+
+[power]
+workload = "$workload"
 
 # ----------------------------------------------------------------------------
 # Frozen layout
