@@ -102,10 +102,11 @@ release:
 release_base:
 	$(MAKE) signoff_base SIGNOFF_FLAGS=--release
 
-# The pictures of the documents, renewed only here from the last build
+# The README's layout picture of release 1.1, renewed only here from the last
+# build. The congestion picture stays run 6's, whose routed DEF release 1.0
+# still has, and make congestion_image IMAGE_LABEL=... renews it under build/.
 pictures:
 	cp $(ECO_BUILD)/reports/layout.png doc/images/layout.png
-	cp $(BUILD)/reports/congestion.png doc/images/congestion.png
 
 # The update unit's first-pass register read inverted changes no output
 formal:

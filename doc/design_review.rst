@@ -197,14 +197,14 @@ in the following table in the same form as section 1.
        ports would fail there.
      - Serious
      - A buffer behind each scan and sample input, and ahead of any endpoint still short,
-       to at least +10 ps at every corner.
+       to at least +10 ps at every corner (specification, section 8.5).
      - Sign-off goal ``hold_slack_ns`` at least 0.010 in the ECO's configuration.
    * - E9
      - The layout has no spare cells, so no later change can be made in the metal layers
        alone.
      - Minor
      - 182 tied spare cells in 13 groups near the units' registers (specification,
-       section 8.5).
+       section 8.6).
      - Stage report of ``12_spares``. Sign-off checks ``structure`` and ``frozen``.
    * - E10
      - Mutant 99, the lane's gate enable term inverted, survives, because it changes only

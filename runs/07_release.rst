@@ -2,7 +2,7 @@
 Run 7: Release 1.0
 =========================
 
-Release 1.0 is commit ed87cb3, tagged v1.0. A fresh clone of it, with an empty build
+Release 1.0 is commit ed87cb3. A fresh clone of it, with an empty build
 folder and an empty HOME, was rebuilt and signed off by the one command
 ``make release``, at the default 8 threads. The run started at 04:41 and ended at
 05:13 (31 min 25 s): synthesis to GDS and the views in about 2 minutes, the sign-off at
@@ -94,5 +94,5 @@ Faults caught                     none declared        6 of 7               8 of
 
 A ninth fault, the die widened by one site, was declared after the release commit.
 ``signoff run ... --only faults`` on run 6's database, the same layout, caught 9 of 9.
-The commits after v1.0 change only this fault, the run records, the README and the
+The commits after ed87cb3 change only this fault, the run records, the README and the
 tools' notes.

@@ -84,7 +84,7 @@ detailed router's violation count.
      - 59,448 cells, 54.1%
      - `06_closure.rst`_
    * - 7
-     - ed87cb3 (v1.0), one lane
+     - ed87cb3 (release 1.0), one lane
      - Clean rebuild, SIGNOFF PASS at the release bars
      - +33.2
      - 0
@@ -94,6 +94,17 @@ detailed router's violation count.
      - 59,448 cells, 54.1%
      - `07_release.rst`_
 
+   * - 8
+     - fdc9187 (release 1.1), ECO on run 7's routed database
+     - Clean rebuild, both releases SIGNOFF PASS at the release bars
+     - +33.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 59,791 cells, 54.1%
+     - `08_release_1_1.rst`_
+
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
 .. _03_first_signoff.rst: 03_first_signoff.rst
@@ -101,3 +112,4 @@ detailed router's violation count.
 .. _05_release_rebuild.rst: 05_release_rebuild.rst
 .. _06_closure.rst: 06_closure.rst
 .. _07_release.rst: 07_release.rst
+.. _08_release_1_1.rst: 08_release_1_1.rst

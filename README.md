@@ -5,68 +5,72 @@ takes the four EHT-LTF symbols of a trigger-based frame (484 tones on four anten
 estimates each user's common phase per symbol and phase slope across tones (carrier
 and sampling offsets) and each antenna's receive IQ imbalance over up to three
 iterations, and streams the per-user channel estimates and the image residuals to the
-MIMO detector. It is an ASAP7 hard macro at 1.0625 GHz with about 52,500 standard
+MIMO detector. It is an ASAP7 hard macro at 1.0625 GHz with about 52,800 standard
 cells and nine 256 x 256 SRAMs, configured over AXI4-Lite. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-This is release 1.0 of the block for chip integration. The hand-off views (LEF
-abstract, Liberty at the slow, typical and fast corners, and the integration SDC) are
-committed in [views/](views), and the integrator's notes are section 7 of
-[doc/interface.rst](doc/interface.rst).
+This is release 1.1 of the block for chip integration, an ECO on release 1.0's routed
+database. Its clock gates close after an abort and as soon as a lane's pipeline has
+drained, its scan and sample inputs keep at least 10 ps of hold for the parent's flat
+timing, and it holds 182 spare cells. The hand-off views of release 1.1 are committed
+in [views/eco/](views/eco), release 1.0's stay in [views/](views), and the integrator's
+notes are section 7 of [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, runs 6 and 7](doc/images/layout.png)
+![Routed layout of release 1.1, run 8](doc/images/layout.png)
 
 ## Targets and results
 
-The measured figures come from run 7 ([runs/07_release.rst](runs/07_release.rst)),
-the release run: a clean checkout of commit ed87cb3 (tag v1.0) rebuilt by `make
-release`, signed off at the release bars, with the project's own checks on the same
-database. Its routed DEF is byte for byte that of run 6
-([runs/06_closure.rst](runs/06_closure.rst)), whose record gives the worst paths,
-the congestion and the before-and-after figures against run 4. The figures that the
-project's own scripts give are marked (own).
+The measured figures come from run 8 ([runs/08_release_1_1.rst](runs/08_release_1_1.rst)),
+the release run: a clean checkout of commit fdc9187 rebuilt by `make release`, both
+releases signed off at the release bars, with the project's own checks on the same
+databases. The figures that the project's own scripts give are marked (own).
 
-| Target | Limit | Measured |
+| Target | Limit | Release 1.1 (run 8) |
 |---|---|---|
-| Clock `clk` | 1.0625 GHz (941.17 ps) at SS, 0.63 V, 100 C | setup slack +33.2 ps (TT +207.1, FF +274.2) |
-| Hold, at FF | met | hold slack +1.9 ps (SS +11.6, TT +6.5) |
-| Shift mode, `clk` at 200 MHz | met | setup +2,304.5 ps, hold +1.9 ps |
-| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps (means 200.6 / 205.0 ps) |
-| Skew per domain (own) | 80 ps | 35.2 / 7.0 ps |
+| Clock `clk` | 1.0625 GHz (941.17 ps) at SS, 0.63 V, 100 C | setup slack +33.2 ps (TT +206.7, FF +273.8) |
+| Hold, at FF | met, and at least +10 ps in release 1.1 | hold slack +12.5 ps (SS +27.7, TT +17.8) |
+| Shift mode, `clk` at 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps |
+| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps (means 200.7 / 205.0 ps) |
+| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps |
 | clk_axi mean against clk mean (own) | within 30 ps | 4.3 ps after |
-| SLVT share (own) | at most 28% of cells | 13.1% (7,797 of 59,448) |
-| Outline | frozen die, at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2), 52.7% at the floorplan |
+| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) |
+| Outline | frozen die, at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2), unchanged |
 | Routing layers (own) | signals M1 to M7, M8 and M9 power | signals on M2 to M7, clock on M4 to M7, supply pins on M9 |
 | Static IR drop, 4 mW per SRAM, bump model | at most 2% per rail | 1.25% (8.7 mV), 87.6 mW on the workload |
 | Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL |
 | Per-stage slack from the routed database (own) | every stage positive | worst setup +33.1 ps (edge 13), worst hold +13.8 ps (edge 2) |
 | Pipeline register fanout after placement (own) | at most 32 loads | largest 27 loads |
 | Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 (`FIGURE iteration_cycles`) |
-| Cells at synthesis | about 50,000 | 52,469 (one lane) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars (31 passed) |
+| Cells at synthesis | about 50,000 | 52,802 (one lane) |
+| ECO frozen layout | pins, pin order, outline, placement, clock tree kept | no change but 19 swept gates; 362 cells added, none moved or resized |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars for both releases (31 and 32 passed) |
 
 ## Status
 
-Release 1.0 is commit ed87cb3, tagged v1.0. Its release run ended in SIGNOFF PASS at
-the release bars with 31 checks passed and three not applicable (frozen, antenna,
-levels), and every own check passed on the same database. The commits after the tag
-add a ninth planted fault, the run records and notes. `signoff/pending` holds no
-rows, and there is no `tb/pending`.
+Release 1.1 is commit fdc9187. Its release run ended in SIGNOFF PASS at the release bars
+for `yushan_est` (release 1.0, rebuilt byte for byte, 31 checks passed) and for
+`yushan_est_eco` (release 1.1, 32 checks passed), and every own check passed on both
+databases. The commits after fdc9187 add the run record, the README, the layout picture
+and notes. `signoff/pending` holds no rows, and there is no `tb/pending`. Release 1.0
+is commit ed87cb3 (run 7). Releases are named by commit.
 
-RTL freeze was declared at commit 5b92e21, with the outline recorded in
-[runs/04_port_buffers.rst](runs/04_port_buffers.rst). The outline is now a fixed
-setting of the floorplan, and the target check fails on any other die. Three RTL
-changes were made after the freeze, each with its finding: the shared complex multiply
-(proved equal to the frozen RTL), assertions that hold from any start state, and lane
-and estimator activity that ends with each pass, so that their clock gates close.
+Release 1.1 changed the released block as an ECO. The frozen RTL, bench, cases and
+scripts stay as they are, so that `make final` still rebuilds release 1.0's routed
+database, and `make eco_base` takes it as the ECO's base only when its DEF has run 7's
+MD5. The RTL change (`eco/rtl.patch`) and the bench's new run (`eco/tb.patch`) are
+applied to a copy under `build/yushan_est_eco`, which is synthesized and carried into a
+copy of the routed database by four scripted stages: the functional patch, hold
+buffers behind the scan and sample inputs, spare cells and fill. The ECO has its own
+sign-off configuration (`signoff/yushan_est_eco.toml`), with the locked limits, a
+frozen table, goals on hold and setup, its own faults and its own views.
 
-Closed since run 4: the die-area goal, the fixed outline, the lane clock gates, the
-assertions on every run (every bench run, from a reset start or a random one, runs
-with every assertion on), the worst-path and congestion records, the planted faults
-of every own check, the shared complex multiply, content stamps for the views, the
-committed views under sign-off's rebuilt check and their read-back, and the
-integrator's page.
+Closed in release 1.1: the residual estimator's gate after an abort, the lane's drain
+depth (closes 12 cycles after the last issue, was 17), input hold for the parent's flat
+timing (+1.9 to +16.4 ps on `scan_in`, +6.9 to +16.4 ps on `sample_data`), spare cells,
+the abort run at several points (`abort_points`), the fixed-latency assertion that
+expected words the lanes drop after an abort, and pictures that a release run no longer
+rewrites.
 
 Known limits, each written down where it applies:
 
@@ -74,28 +78,31 @@ Known limits, each written down where it applies:
   through the SRAMs, the SRAM arcs of the block's own Liberty views, and the power and
   IR-drop figures are estimates (the SRAMs are taken at 4 mW each). The SRAMs have no
   layout in the kit, so DRC and LVS treat them as black boxes by their LEF pins.
-- Sign-off's rtl check proves the final netlist against the RTL except 640 of 33,982
+- Sign-off's rtl check proves the final netlist against the RTL except 644 of 33,982
   compare points in the tone estimator's correlation, which rest on 20,000 random
-  cycles. The project's equivalence check proves the placed netlist equal to the RTL
-  in full.
-- Six mutants of the sign-off draw survive. 101 is proved equivalent (`make formal`).
-  17 and 99 change only power, and 92 is cleared within the minimum reset. 24 and 100
-  have no proof, only the reasoning and trace comparisons of
+  cycles. The project's equivalence check proves the ECO's final netlist equal to the
+  patched RTL in full.
+- Six mutants of the sign-off draw survive in both releases: 17, 24, 92, 99, 100 and
+  101. 101 is proved equivalent (`make formal`). The bench cannot observe a gate enable
+  at the ports, so 99 and 17, which change only when a gate opens, and any mutant of
+  release 1.1's gate change are caught only by the RTL's assertions, which mutant runs
+  do not carry. The others have the reasoning and trace comparisons of
   [runs/06_closure.rst](runs/06_closure.rst).
-- Port hold at the fast corner is +1.9 ps on `scan_in` and +6.9 ps on `sample_data`,
-  after an 8 ps hold uncertainty, and the interface asks the parent to time those
-  ports first.
-- The lane's gate closes 16 cycles after a pass's last issue where 11 would do, and
-  after an abort in mid-pass the residual estimator's gate stays open until the next
-  pass (power only).
+- The gate change saves a few tenths of a percent of each gate's cycles, and the hold
+  buffers switch with every sample beat, so workload and idle-heavy power read the
+  same in both releases (87.57 and 84.05 mW).
+- The ECO finds changed cones by random simulation where their structure differs from
+  release 1.0's synthesis. Only the equivalence check shows that none was missed.
+- The project's hold table (`make hold_tables`) reads the AXI4-Lite inputs about 14 ps
+  below sign-off's timer, which credits the clock path shared on the divided clock's
+  branch. Sign-off's figure is the one signed off.
+- Release 1.0's fixed-latency assertion fails on the `abort` run at bench seeds 16, 22
+  and 23, though the function is right. Release 1.1's patch mends it.
+- The layout depends on the thread count. The committed views come from 8-thread
+  builds, the default.
 - The clock tree builder hangs the divider about halfway down the tree rather than at
-  the root. The clk_axi mean is 4.3 ps from clk's.
-- The layout depends on the thread count. The committed views come from an 8-thread
-  build, the default, and other counts fail the rebuilt check until the views are
-  renewed with `make copy_views`.
-- The image estimate holds only when a tone pair and its mirror pair carry
-  uncorrelated training signs, and the slope estimate only when the two tones of a
-  pair share a sign (specification, section 3.9).
+  the root. The image estimate holds only under the input conditions of specification
+  section 3.9.
 
 ## Build and test
 
@@ -104,46 +111,50 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
-flow through placement (synthesis, floorplan, power grid, scan, global placement,
-scan stitching, placement), the equivalence check of the placed netlist against the
-RTL, the early sign-off of the placed layout, the floorplan and scan target check, and
-the property proof of `make formal`.
+flow through placement, the equivalence check of the placed netlist against the RTL,
+the early sign-off of the placed layout, the floorplan and scan target check and the
+property proof of `make formal`. For release 1.1 it then runs the lock, design, bench,
+mutants and coverage checks on the patched copy, rebuilds release 1.0 to its routed
+database and checks its MD5, runs the four ECO stages, proves the ECO's netlist equal to
+the patched RTL and checks the ECO's floorplan and scan targets. CI passed in 13 min 41 s
+from a clean clone of cd0608a.
 
-`make release` rebuilds every result from a clean checkout to GDS and the views,
-runs the whole sign-off at the release bars (`--release`) and then the project's own
-checks on the same database (floorplan and scan targets, per-stage slack, SLVT share,
-scan shift simulation, clock tree, four-state simulation, layout picture, views
-read-back), the worst-path table and the congestion picture. `make signoff` does the
-same at the ordinary bars. The sign-off's faults check plants a fault for each own
-check (`signoff/yushan_est.faults.toml`, `tests/faults/`).
+`make release` rebuilds every result from a clean checkout, signs off release 1.0 and
+then release 1.1 at the release bars (`--release`), each followed by the project's own
+checks on its database, and stops with a failure if any of them fails. `make signoff`
+does the same at the ordinary bars. `make release_base` rebuilds and signs off release
+1.0 alone. The own checks of release 1.1 are the `eco_*` targets of
+[tools/release_eco.mk](tools/release_eco.mk). `make pictures` copies the layout picture
+from the build into `doc/images`, and nothing else writes there.
 
-`make views` writes the hand-off views into `build/yushan_est/views/`, beside the GDS,
-netlist and SPEF in `build/yushan_est/final/`. `make copy_views` renews the committed
-`views/` from them, and sign-off's rebuilt check holds the two equal. `make read_views`
-reads the committed views back as a parent would. `make eco` runs the timing ECO stage
-on the routed database, which repairs setup and hold only where they fail.
-`make record` renews `runs/signoff.csv`. `build/` may be a link to a folder elsewhere
-and is never committed.
+`make views` and `make eco_views` write each release's hand-off views under its build
+folder, beside the GDS, netlist and SPEF in `final/`. `make copy_views` and `make
+eco_copy_views` renew `views/` and `views/eco/`, which sign-off's rebuilt check holds
+equal to them. `make read_views` and `make eco_read_views` read the committed views back
+as a parent would. `make hold_tables` gives hold by start point for both releases.
+`make record` renews `runs/signoff.csv` for both. `build/` may be a link to a folder
+elsewhere and is never committed.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools listed with
 their versions in [tools/README.rst](tools/README.rst), OpenROAD (pictures), KLayout
-(GDS merge), SymbiYosys with ABC (`make formal`), Verilator and Python 3. The ASAP7
-platform is read from `$FLOW_HOME/platforms/asap7`. The block is one flat level, so
-flat timing across a hierarchy does not apply.
+(GDS merge), SymbiYosys with ABC (`make formal`), GNU patch, Verilator and Python 3. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. The block is one flat level,
+so flat timing across a hierarchy does not apply.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.0, one module per file |
+| eco/ | Release 1.1: RTL and bench patches, design file, base MD5 |
 | tb/ | Top-level testbench, the SRAM simulation model and the property proof |
 | model/ | Bit-exact reference model, table and case generators, model self-checks |
 | tests/ | Generated testbench cases, the scan shift test and the planted faults |
 | constraints/ | Timing constraints by mode (`func`, `shift`) |
-| flow/ | Floorplan, power grid, scan, placement, clock tree, routing and the project's own checks |
-| tools/ | Tool-specific make include, synthesis script and notes |
-| signoff/ | Sign-off configuration, locked limits, bump feed points, faults and open items |
-| views/ | Hand-off views, generated by `make views` and copied by `make copy_views` |
+| flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO stages and the project's own checks |
+| tools/ | Tool-specific make includes, synthesis script and notes |
+| signoff/ | Sign-off configurations of both releases, locked limits, bump feed points, faults and open items |
+| views/ | Hand-off views of release 1.0, and of release 1.1 in views/eco |
 | doc/ | Specification, interface and design review |
 | runs/ | Run table and run records |
