@@ -70,6 +70,7 @@ Setup, func, SS / TT / FF                   +33.2/+207.1/+274.2     +33.2/+206.7
 Setup, shift, SS                            +2,304.5                +2,304.5
 Power, workload                             87.57 mW                87.57 mW
 Power, gaps (idle between frames)           84.05 mW                84.05 mW
+Power, abort (aborts in mid-pass)           84.83 mW                84.83 mW
 Cells at synthesis                          52,469                  52,802
 Cells placed                                59,448                  59,791
 Cell area                                   9,116.4 um2             9,146.3 um2
@@ -118,14 +119,15 @@ User lane            88.79% / 88.73%    76.81% / 76.76%    71.25% / 71.21%
 Residual estimator   89.04% / 88.97%    77.69% / 76.97%    47.64% / 47.61%
 ===================  =================  =================  =================
 
-Power on the gaps run was measured by sign-off's power check on each release's final
-netlist (``--only power -D workload=test=gaps``, with ``-D build=build/yushan_est`` for
-release 1.0). The gates now close five and six cycles earlier at the end of each pass and
+Power on the gaps and abort runs was measured by sign-off's power check on each
+release's final netlist (``--only power -D workload=test=gaps`` and ``test=abort``, with
+``-D build=build/yushan_est`` for release 1.0), on the working build whose DEF equals
+run 8's. The gates now close five and six cycles earlier at the end of each pass and
 the residual estimator's closes after an abort, but these cycles are a few tenths of a
 percent of either run, and the 152 hold buffers on the inputs switch with every sample
-beat. Both releases read 84.05 mW on the gaps run (84.049 and 84.054 mW), and 63.1 mW
-of it is the SRAMs' estimate, so the change in power is below what this estimate can
-show.
+beat. Both releases read 84.05 mW on the gaps run (84.049 and 84.054 mW) and 84.83 mW on the
+abort run (84.834 and 84.833 mW), and 63.1 mW of each is the SRAMs' estimate, so the
+change in power is below what this estimate can show.
 
 3. Not checked
 ==============

@@ -90,7 +90,7 @@ Known limits, each written down where it applies:
   [runs/06_closure.rst](runs/06_closure.rst).
 - The gate change saves a few tenths of a percent of each gate's cycles, and the hold
   buffers switch with every sample beat, so workload and idle-heavy power read the
-  same in both releases (87.57 and 84.05 mW).
+  same in both releases (87.57 mW on the workload, 84.05 on gaps, 84.83 on abort).
 - The ECO finds changed cones by random simulation where their structure differs from
   release 1.0's synthesis. Only the equivalence check shows that none was missed.
 - The project's hold table (`make hold_tables`) reads the AXI4-Lite inputs about 14 ps
@@ -116,8 +116,8 @@ the early sign-off of the placed layout, the floorplan and scan target check and
 property proof of `make formal`. For release 1.1 it then runs the lock, design, bench,
 mutants and coverage checks on the patched copy, rebuilds release 1.0 to its routed
 database and checks its MD5, runs the four ECO stages, proves the ECO's netlist equal to
-the patched RTL and checks the ECO's floorplan and scan targets. CI passed in 13 min 41 s
-from a clean clone of cd0608a.
+the patched RTL and checks the ECO's floorplan and scan targets. CI passed in 11 min 18 s
+from a clean clone of 26f9a02 with an empty HOME.
 
 `make release` rebuilds every result from a clean checkout, signs off release 1.0 and
 then release 1.1 at the release bars (`--release`), each followed by the project's own
