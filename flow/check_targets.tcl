@@ -40,8 +40,11 @@ set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 # Outline
 # ----------------------------------------------------------------------------
 
+# Fill is told apart as in slvt_share.tcl and left out of the cell area, so
+# that a database which keeps its fill reads the same as before fill.
 set cell_area  0.0
 set macro_area 0.0
+set fill_count 0
 set macros     {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -49,6 +52,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+        incr fill_count
     } elseif {[$master getName] ne $tap_cell} {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -72,7 +77,7 @@ verdict outline $outline_ok [format "die %.2f x %.2f um, core %.2f x %.2f um at 
 # is an upper one. Runs 4 and 5 placed at 53.2% and routed cleanly at 54.1%.
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
 verdict utilization [expr {$utilization <= 56.0}] \
-    [format "%.1f%% of the core after placement, at most 56%%" $utilization]
+    [format "%.1f%% of the core after placement, at most 56%%, %d fill cells left out" $utilization $fill_count]
 
 # ----------------------------------------------------------------------------
 # Macros
