@@ -202,7 +202,7 @@ ECO_DB   := $(ECO_BUILD)/13_final.odb
 # planted fault stands and a missing file fails
 eco_need = @for file in $(1); do test -e $$file || { echo "$$file is missing: run make eco_final"; exit 1; }; done
 
-# Read before fill, whose cells the utilization would count
+# Read on the database before fill, as release 1.1 was first signed off
 eco_check:
 	$(call eco_need,$(ECO_BUILD)/12_spares.odb $(ECO_BUILD)/scan_chains.tsv)
 	mkdir -p $(ECO_LOGS)
@@ -287,32 +287,3 @@ signoff_eco: eco_final eco_gds eco_views
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(ECO_BUILD)/signoff.failed
 	$(MAKE) -k $(ECO_OWN_CHECKS) || touch $(ECO_BUILD)/signoff.failed
 	test ! -e $(ECO_BUILD)/signoff.failed
-
-# ----------------------------------------------------------------------------
-# Hold by start point, before and after
-# ----------------------------------------------------------------------------
-
-.PHONY: hold_tables
-
-# Each release's routed database with the parasitics of its own last whole
-# sign-off run, from build/signoff, one session for each mode and corner
-HOLD_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode):$(corner)))
-
-hold_tables:
-	$(call eco_need,$(BUILD)/9_final.odb build/signoff/yushan_est/parasitics/FF.spef)
-	$(call eco_need,$(ECO_DB) build/signoff/yushan_est_eco/parasitics/FF.spef)
-	mkdir -p $(BUILD)/logs $(ECO_LOGS)
-	for case in $(HOLD_CASES); do \
-	  mode=$${case%:*}; corner=$${case#*:}; \
-	  $(LAYOUT_ENV) HOLD_DB=$(BUILD)/9_final.odb HOLD_SPEF=build/signoff/yushan_est/parasitics/@.spef \
-	    HOLD_MODE=$$mode HOLD_CORNER=$$corner $(LAYPNR) -exit flow/hold_by_port.tcl \
-	    > $(BUILD)/logs/hold_by_port_$${mode}_$${corner}.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/hold_by_port_$${mode}_$${corner}.log; exit 1; }; \
-	  $(ECO_LAYOUT_ENV) HOLD_DB=$(ECO_DB) HOLD_SPEF=build/signoff/yushan_est_eco/parasitics/@.spef \
-	    HOLD_MODE=$$mode HOLD_CORNER=$$corner $(LAYPNR) -exit flow/hold_by_port.tcl \
-	    > $(ECO_LOGS)/hold_by_port_$${mode}_$${corner}.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/hold_by_port_$${mode}_$${corner}.log; exit 1; }; \
-	done
-	for build in $(BUILD) $(ECO_BUILD); do \
-	  echo "$$build"; grep -h -E '^  (func|shift) ' $$build/reports/hold_by_port_*.rpt | sort; \
-	done
