@@ -28,7 +28,8 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci signoff signoff_base release release_base formal record
+.PHONY: equivalence early bench check ci signoff signoff_base release release_base release_1_1 release_1_2
+.PHONY: formal record
 .PHONY: pictures clean FORCE
 all: synth
 
@@ -37,6 +38,7 @@ include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/release_eco.mk
+include tools/release_1_2.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -77,16 +79,20 @@ early: $(EARLY_DEF)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-# Release 1.1 in CI: the patched copy's bench, mutants and coverage, then the
-# base rebuilt to its routed database, the ECO stages, the equivalence of the
-# ECO's netlist with the patched RTL and the floorplan and scan targets
-ci: bench place equivalence early check formal eco_bench eco_final eco_equivalence eco_check
+# Releases 1.1 and 1.2 in CI: each patched copy's bench, mutants and
+# coverage, the bases rebuilt to their routed databases with their sums, the
+# ECO stages and the metal-only stage, the equivalence of each netlist with
+# its patched RTL, the floorplan and scan targets, and release 1.2's supply
+# and rerouted-net comparisons
+ci: bench place equivalence early check formal eco_bench eco_final eco_equivalence eco_check \
+    r12_bench r12_metal r12_equivalence r12_check r12_supply r12_rerouted
 
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
 
-# Release 1.0 and release 1.1, the ECO on 1.0's routed database
-signoff: signoff_base signoff_eco
+# Release 1.0, release 1.1 (the ECO on 1.0's routed database) and release
+# 1.2 (the metal-only change on 1.1's)
+signoff: signoff_base signoff_eco signoff_r12
 
 signoff_base: final gds views
 	rm -f $(BUILD)/signoff.failed
@@ -102,11 +108,19 @@ release:
 release_base:
 	$(MAKE) signoff_base SIGNOFF_FLAGS=--release
 
-# The README's layout picture of release 1.1, renewed only here from the last
+# Release 1.1 alone, with release 1.0's database rebuilt as its base
+release_1_1:
+	$(MAKE) signoff_eco SIGNOFF_FLAGS=--release
+
+# Release 1.2 alone, with both earlier databases rebuilt as its bases
+release_1_2:
+	$(MAKE) signoff_r12 SIGNOFF_FLAGS=--release
+
+# The README's layout picture of release 1.2, renewed only here from the last
 # build. The congestion picture stays run 6's, whose routed DEF release 1.0
 # still has, and make congestion_image IMAGE_LABEL=... renews it under build/.
 pictures:
-	cp $(ECO_BUILD)/reports/layout.png doc/images/layout.png
+	cp $(R12_BUILD)/reports/layout.png doc/images/layout.png
 
 # The update unit's first-pass register read inverted changes no output
 formal:
@@ -114,10 +128,12 @@ formal:
 	cd tb/formal && sby -f update_first.sby -d $(CURDIR)/build/formal/update_first
 	grep -q PASS build/formal/update_first/status
 
-# Renews runs/signoff.csv from whole runs of both releases, outside CI
-record: final gds views eco_final eco_gds eco_views
+# Renews runs/signoff.csv from whole runs of the three releases, outside CI
+record: final gds views eco_final eco_gds eco_views r12_metal r12_gds r12_views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) --record
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench
+	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
+	  build/signoff/r12_bench

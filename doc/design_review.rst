@@ -9,7 +9,8 @@ The architecture plan was reviewed against the requirements by reviewers with no
 it, who worked concrete cases through it. A second reading of the plan added the sample
 stream case S1. Each finding is given in the following table with its failing case, its
 severity, the fix and the test or run that covers it. The findings of release 1.1, an
-ECO on release 1.0's routed database, are given in section 2.
+ECO on release 1.0's routed database, are given in section 2, and those of release 1.2,
+a change in the metal layers alone on release 1.1's, in section 3.
 
 .. list-table::
    :header-rows: 1
@@ -228,4 +229,77 @@ in the following table in the same form as section 1.
      - The pictures are written under ``build/`` and copied into ``doc/images`` only by
        ``make pictures``.
      - Run 8: the checkout is clean after ``make release``.
+
+3. Release 1.2
+==============
+
+Release 1.2 changes the ID register's version field in the metal layers alone. The plan
+of the change was read before any work on it, and the findings of that reading are M1
+to M7. M8 and on were found while it was made. Each is given in the following table in
+the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The rails lie on M1 and M2 and the straps on M5 to M9. A frozen check of whole
+       layers on M8 and M9 alone passes a moved M5 strap and leaves V7 and V8 unchecked.
+     - Serious
+     - The frozen layers are V7, M8, V8 and M9, and an own comparison of the supply
+       nets' special wiring against release 1.1's DEF fails on any difference.
+     - Fault ``r12_strap_moved`` (a VDD strap on M5 moved) fails ``make r12_supply``.
+   * - M2
+     - The router reroutes untouched neighbours and clock trunks, which a frozen check
+       with M1 to M7 free and a clock-tree check of cells, places and sinks both pass.
+       Release 1.1's stages touched 365 nets and 384 were rerouted.
+     - Serious
+     - The touched nets are routed in a scratch session from the DEF with every other
+       net held as special wiring, and spliced into the patched DEF. A goal holds
+       sign-off's ``nets_rerouted`` to the 11 nets of the stage's list, and an own
+       comparison of every net's wiring fails on a changed net outside that list.
+     - Fault ``r12_net_rerouted`` (one untouched net's wiring changed) fails
+       ``make r12_rerouted``.
+   * - M3
+     - Had synthesis merged the offset-0x000 decode with offset 0x008's, one group's
+       NAND3 and NOR3 could not rebuild it, and a group has no tie-high cell.
+     - Minor
+     - The stage looks for the decode net and its complement first (both exist), takes
+       a second group only where one cannot serve, builds any 1 from a spare with tied
+       low inputs, and joins the read data ahead of the scan flip-flops' D pins.
+     - ``reports/14_metal.rpt``: one group used, no constant needed.
+   * - M4
+     - Release 1.1's stage stamps follow every file in ``constraints/``, so a release
+       1.2 file there would rerun its four stages.
+     - Minor
+     - Release 1.2 keeps its files out of ``constraints/`` and out of every input of
+       release 1.1's stages.
+     - Release run: release 1.1's stages are not rerun by release 1.2's.
+   * - M5
+     - The floorplan and scan target check counted fill in the cell area and fails
+       above 56%. Release 1.2 keeps its fill, so the check would fail on it.
+     - Serious
+     - The check leaves fill out of the cell area, as the SLVT check does. Releases 1.0
+       and 1.1 run it before fill and read the same figures.
+     - Faults ``r12_die_widened`` and ``r12_scan_link_skip`` fail ``make r12_check``
+       with fill in place.
+   * - M6
+     - Faults of a moved cell or a changed M8 shape would test only sign-off's own
+       frozen check.
+     - Minor
+     - The faults of release 1.2 are its own: the base sum, the supply comparison, the
+       rerouted-net comparison and the ID that the bench expects.
+     - ``signoff/yushan_est_1_2.faults.toml``.
+   * - M7
+     - Read literally, an equivalence check with the patched copy would compare a
+       netlist with a netlist.
+     - Minor
+     - The project's equivalence check proves release 1.2's netlist against the patched
+       RTL. The copy's synthesis serves sign-off's equiv check.
+     - ``make r12_equivalence``.
 

@@ -142,7 +142,7 @@ The registers are listed in the following table. Offsets are in bytes.
 ====================  ==========  ======  ========================================================================================
 Offset                Name        Access  Fields
 ====================  ==========  ======  ========================================================================================
-0x000                 ID          RO      [31:16] 0x5945, [15:8] version 0x01, [1:0] NUM_LANES
+0x000                 ID          RO      [31:16] 0x5945, [15:8] VERSION (see below), [1:0] NUM_LANES
 0x004                 CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
 0x008                 STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO)
 0x010 + 4a            IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset 0
@@ -151,6 +151,21 @@ Offset                Name        Access  Fields
 0x050 + 0x20 u        SLOPE       RO      [23:0] user u's last phase step per tone
 Other                 (none)      RO      Read as 0, writes ignored
 ====================  ==========  ======  ========================================================================================
+
+VERSION holds the major release in bits 15 to 12 and the minor release in bits 11 to 8.
+It tells the releases apart as the following table gives.
+
+=======  =======  ===========
+Release  VERSION  ID read
+=======  =======  ===========
+1.0      0x01     0x5945_0101
+1.1      0x01     0x5945_0101
+1.2      0x12     0x5945_1201
+=======  =======  ===========
+
+The ID values are those of this block's single lane (NUM_LANES = 1). Releases 1.0 and 1.1
+read alike, so software and production test can tell release 1.2 from them but not
+the two from each other.
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a

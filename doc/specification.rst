@@ -652,3 +652,55 @@ stream0     u_est_stream                275.35   113.13
 
 The cells of a group are named ``spare_GROUP_*``, and their tie net
 ``spare_GROUP_low``.
+
+9. Release 1.2 changes
+======================
+
+Release 1.2 is a change in the metal layers alone, made on the routed database of
+release 1.1. The ID register's VERSION field reads 0x12 in place of 0x01, with the major
+release in bits 15 to 12 and the minor release in bits 11 to 8 (section 5.3 of the
+interface). Nothing else changes at the ports. Every cell of release 1.1, fill included,
+keeps its master, place and orientation, and the outline, pins, clock tree, supply
+wiring and the layers V7, M8, V8 and M9 are unchanged.
+
+9.1 Read data
+-------------
+
+The ID term enters the read data only when the read address register holds offset
+0x000. Of the version field, bit 8 loses that term, and bits 9 and 12 gain it. Each of
+the three read-data registers ``s_axi_rdata[8]``, ``s_axi_rdata[9]`` and
+``s_axi_rdata[12]`` loads its read data through an AND-OR gate whose other term holds
+the register. The change takes the read data at that gate's input, on the functional
+side of the scan flip-flop, and leaves the hold term and the scan path as they were.
+The offset-0x000 decode and its complement already exist in the routed netlist, so no
+decode is rebuilt.
+
+9.2 Spare cells used
+--------------------
+
+Three spare cells of the group ``axi0`` beside the AXI4-Lite registers take the new
+function, as the following table gives. A spare's inputs that the function does not use
+stay tied low.
+
+=====================  ======  ========================================  =========================
+Spare                  Cell    Inputs                                    Output to
+=====================  ======  ========================================  =========================
+``spare_axi0_nor2_0``  NOR2    Complement of bit 8's read data, decode   Bit 8, read data and not decode
+``spare_axi0_nand2_0`` NAND2   Complement of bit 12's read data and of   Bit 12, read data or decode
+                               the decode
+``spare_axi0_ao22_0``  AO22    Bit 9's read data on A1 and A2, decode    Bit 9, read data or decode
+                               on B1 and B2
+=====================  ======  ========================================  =========================
+
+The gates that drove the old read data of bits 8 and 12 keep their places and their
+driven inputs, with their outputs left open. The group keeps 10 of its 13 spares, and
+the other twelve groups all of theirs.
+
+9.3 Routing
+-----------
+
+The router moves neighbouring wires and clock trunks even where wiring is fixed, so the
+nets that the change touches are routed in a separate session from the DEF, with every
+other net held there as special wiring, on M2 to M7. Their wiring is then spliced into
+the patched DEF. The touched nets are the three new read-data nets, the nets that
+gained or lost a pin and the group's tie net, eleven in all. No clock net is among them.
