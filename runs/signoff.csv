@@ -13,6 +13,20 @@ yushan_est,setup_slack_ns,0.033247
 yushan_est,synth_cells,52469
 yushan_est,timed_endpoints,48566
 yushan_est,wire_length_um,632889
+yushan_est_1_2,bench_iteration_cycles,7783
+yushan_est_1_2,cell_area_um2,9146.3
+yushan_est_1_2,core_area_um2,63723.3
+yushan_est_1_2,die_area_um2,65941.8
+yushan_est_1_2,excepted_endpoints,8
+yushan_est_1_2,exceptions,10
+yushan_est_1_2,hold_slack_ns,0.012549
+yushan_est_1_2,max_delays_ns,7.82351
+yushan_est_1_2,period_ns,0.94117
+yushan_est_1_2,power_mw,87.5692
+yushan_est_1_2,setup_slack_ns,0.033245
+yushan_est_1_2,synth_cells,52574
+yushan_est_1_2,timed_endpoints,48566
+yushan_est_1_2,wire_length_um,633530
 yushan_est_eco,bench_iteration_cycles,7783
 yushan_est_eco,cell_area_um2,9146.3
 yushan_est_eco,core_area_um2,63723.3

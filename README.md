@@ -10,14 +10,19 @@ cells and nine 256 x 256 SRAMs, configured over AXI4-Lite. The specification is
 [doc/specification.rst](doc/specification.rst) and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-This is release 1.1 of the block for chip integration, an ECO on release 1.0's routed
-database. Its clock gates close after an abort and as soon as a lane's pipeline has
-drained, its scan and sample inputs keep at least 10 ps of hold for the parent's flat
-timing, and it holds 182 spare cells. The hand-off views of release 1.1 are committed
-in [views/eco/](views/eco), release 1.0's stay in [views/](views), and the integrator's
-notes are section 7 of [doc/interface.rst](doc/interface.rst).
+This is release 1.2 of the block for chip integration, a change in the metal layers
+alone on release 1.1's routed database. Its ID register's VERSION field reads 0x12, so
+that software and production test can tell it from releases 1.0 and 1.1, which read
+0x01. Three of release 1.1's spare cells carry the change, and every cell, the fill,
+the supply wiring and the layers V7 to M9 are as in release 1.1. Release 1.1, an ECO on
+release 1.0's routed database, closes its clock gates after an abort and as soon as a
+lane's pipeline has drained, keeps at least 10 ps of hold on the scan and sample inputs
+and holds 182 spare cells. The hand-off views of release 1.2 are committed in
+[views/1_2/](views/1_2), release 1.1's in [views/eco/](views/eco) and release 1.0's in
+[views/](views). The integrator's notes are section 7 of
+[doc/interface.rst](doc/interface.rst).
 
-![Routed layout of release 1.1, run 8](doc/images/layout.png)
+![Routed layout of release 1.2, run 9](doc/images/layout.png)
 
 ## Targets and results
 
@@ -116,24 +121,33 @@ the early sign-off of the placed layout, the floorplan and scan target check and
 property proof of `make formal`. For release 1.1 it then runs the lock, design, bench,
 mutants and coverage checks on the patched copy, rebuilds release 1.0 to its routed
 database and checks its MD5, runs the four ECO stages, proves the ECO's netlist equal to
-the patched RTL and checks the ECO's floorplan and scan targets. CI passed in 11 min 18 s
-from a clean clone of 26f9a02 with an empty HOME.
+the patched RTL and checks the ECO's floorplan and scan targets. For release 1.2 it runs
+the same bench checks on its patched copy, checks release 1.1's routed DEF against its
+MD5, runs the metal-only stage, proves release 1.2's netlist equal to its patched RTL,
+checks its floorplan and scan targets with the fill in place, and compares its supply
+wiring and rerouted nets with release 1.1's DEF. It leaves out the sign-off of the
+routed layouts, their GDS and views, which `make release` runs. CI passed in 19 min 17 s
+from a clean clone of 472d615 with an empty HOME.
 
-`make release` rebuilds every result from a clean checkout, signs off release 1.0 and
-then release 1.1 at the release bars (`--release`), each followed by the project's own
+`make release` rebuilds every result from a clean checkout, signs off releases 1.0, 1.1
+and 1.2 in turn at the release bars (`--release`), each followed by the project's own
 checks on its database, and stops with a failure if any of them fails. `make signoff`
 does the same at the ordinary bars. `make release_base` rebuilds and signs off release
-1.0 alone. The own checks of release 1.1 are the `eco_*` targets of
-[tools/release_eco.mk](tools/release_eco.mk). `make pictures` copies the layout picture
+1.0 alone, `make release_1_1` release 1.1 with release 1.0's database as its base, and
+`make release_1_2` release 1.2 with both earlier databases as its bases. The own checks
+of release 1.1 are the `eco_*` targets of [tools/release_eco.mk](tools/release_eco.mk),
+and those of release 1.2 the `r12_*` targets of
+[tools/release_1_2.mk](tools/release_1_2.mk). `make pictures` copies the layout picture
 from the build into `doc/images`, and nothing else writes there.
 
-`make views` and `make eco_views` write each release's hand-off views under its build
-folder, beside the GDS, netlist and SPEF in `final/`. `make copy_views` and `make
-eco_copy_views` renew `views/` and `views/eco/`, which sign-off's rebuilt check holds
-equal to them. `make read_views` and `make eco_read_views` read the committed views back
-as a parent would. `make hold_tables` gives hold by start point for both releases.
-`make record` renews `runs/signoff.csv` for both. `build/` may be a link to a folder
-elsewhere and is never committed.
+`make views`, `make eco_views` and `make r12_views` write each release's hand-off views
+under its build folder, beside the GDS, netlist and SPEF in `final/`. `make copy_views`,
+`make eco_copy_views` and `make r12_copy_views` renew `views/`, `views/eco/` and
+`views/1_2/`, which sign-off's rebuilt check holds equal to them. The `read_views`
+targets read the committed views back as a parent would. `make hold_tables` gives hold
+by start point for the three releases and the read-data timing of releases 1.1 and 1.2.
+`make record` renews `runs/signoff.csv` for all three. `build/` may be a link to a
+folder elsewhere and is never committed.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools listed with
@@ -147,14 +161,14 @@ so flat timing across a hierarchy does not apply.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
-| eco/ | Release 1.1: RTL and bench patches, design file, base MD5 |
+| eco/ | Releases 1.1 and 1.2: RTL and bench patches, design files, base MD5s |
 | tb/ | Top-level testbench, the SRAM simulation model and the property proof |
 | model/ | Bit-exact reference model, table and case generators, model self-checks |
 | tests/ | Generated testbench cases, the scan shift test and the planted faults |
 | constraints/ | Timing constraints by mode (`func`, `shift`) |
-| flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO stages and the project's own checks |
+| flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO and metal-only stages and the project's own checks |
 | tools/ | Tool-specific make includes, synthesis script and notes |
-| signoff/ | Sign-off configurations of both releases, locked limits, bump feed points, faults and open items |
-| views/ | Hand-off views of release 1.0, and of release 1.1 in views/eco |
+| signoff/ | Sign-off configurations of the three releases, locked limits, bump feed points, faults and open items |
+| views/ | Hand-off views of release 1.0, of release 1.1 in views/eco and of release 1.2 in views/1_2 |
 | doc/ | Specification, interface and design review |
 | runs/ | Run table and run records |
