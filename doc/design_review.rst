@@ -302,4 +302,33 @@ the same form as section 1.
      - The project's equivalence check proves release 1.2's netlist against the patched
        RTL. The copy's synthesis serves sign-off's equiv check.
      - ``make r12_equivalence``.
+   * - M8
+     - The spares and their tie nets are dont_touch, so disconnecting a spare's input
+       stops the database edit.
+     - Minor
+     - The stage lifts dont_touch for each edit and sets it again, and the last session
+       restores it on every spare and tie net, since a DEF does not carry it.
+     - ``make r12_metal``: 14 connections changed, 182 spares dont_touch afterwards.
+   * - M9
+     - The new wires couple into neighbouring nets. The clock-to-output of
+       ``s_axi_rdata[9]`` rose by 12.3 ps at SS, where its QN net took 1.2 fF more.
+     - Minor
+     - None needed: the output keeps its budget, and sign-off's slack is unchanged. The
+       interface's section 7.7 gives the changed arcs.
+     - Run 9: SIGNOFF PASS at the release bars, views read back.
+   * - M10
+     - The port delays refer to the register whose arrival is nearest the mean, and
+       arrivals that moved by under a femtosecond chose another one, 1.76 ps earlier at
+       SS, so the project's hold table reads the inputs 1.8 ps lower there.
+     - Minor
+     - None needed: sign-off's hold figures are equal in both releases. The run record
+       gives the cause.
+     - ``make hold_tables`` of run 9.
+   * - M11
+     - The database read back from the spliced DEF writes the VDD and VSS PIN sections
+       of the abstract first, so the LEF differs from release 1.1's as text.
+     - Minor
+     - None needed: the 536 PIN sections and the obstructions are equal, and the views
+       read back.
+     - ``make r12_read_views`` of run 9.
 

@@ -379,6 +379,15 @@ parent applies its own 5% derate and its own drivers. Each corner's view should 
 in a timing session of its own, because with several corners loaded the timer took the
 slow view's clock tree delay at every corner.
 
+The views of release 1.2 are committed in the ``views/1_2`` folder, made by ``make
+r12_views`` and renewed by ``make r12_copy_views``. Its abstract has the same 536 PIN
+sections and obstructions as release 1.1's, though it lists VDD and VSS first, because
+its database is read back from the spliced DEF. Its timing views differ from release
+1.1's in the clock-to-output of ``s_axi_rdata[9]``, 12.3 ps later at the slow corner,
+8.2 ps at the typical and 6.0 ps at the fast, and of ``s_axi_rdata[8]``, 1.0 ps later
+at the slow corner, where the new wires couple into the register's output nets. Every
+other value moved by at most 0.43 ps.
+
 In release 1.1 every hold path keeps at least 12.5 ps at the fast corner in both modes,
 over an 8 ps hold uncertainty, and the worst input path keeps 16.4 ps on ``scan_in`` and
 on ``sample_data`` (sign-off and the project's hold table of run 8). That leaves the 4 to 6 ps by which the parent's flat timing
@@ -420,4 +429,8 @@ AO22x1, one each of NAND3x1, NOR3x1, AOI21x1, OAI21x1 and BUFx2, and its own TIE
 LVT. Every input is tied low and every output is open. There are no spare flip-flops.
 The places of the groups are given in section 8.6 of the specification. The spares add
 no port and no arc to the views.
+
+Release 1.2 used three spares of the group ``axi0`` (a NOR2, a NAND2 and an AO22) for the
+ID register's new version, so that group keeps 10 of its 13 and the other groups all of
+theirs (specification section 9.2).
 

@@ -682,15 +682,15 @@ Three spare cells of the group ``axi0`` beside the AXI4-Lite registers take the 
 function, as the following table gives. A spare's inputs that the function does not use
 stay tied low.
 
-=====================  ======  ========================================  =========================
-Spare                  Cell    Inputs                                    Output to
-=====================  ======  ========================================  =========================
-``spare_axi0_nor2_0``  NOR2    Complement of bit 8's read data, decode   Bit 8, read data and not decode
-``spare_axi0_nand2_0`` NAND2   Complement of bit 12's read data and of   Bit 12, read data or decode
+======================  =====  ===========================================  ================================
+Spare                   Cell   Inputs                                       Output
+======================  =====  ===========================================  ================================
+``spare_axi0_nor2_0``   NOR2   Complement of bit 8's read data, decode      Bit 8's read data and not decode
+``spare_axi0_nand2_0``  NAND2  Complements of bit 12's read data and of     Bit 12's read data or decode
                                the decode
-``spare_axi0_ao22_0``  AO22    Bit 9's read data on A1 and A2, decode    Bit 9, read data or decode
-                               on B1 and B2
-=====================  ======  ========================================  =========================
+``spare_axi0_ao22_0``   AO22   Bit 9's read data on A1 and A2, decode on    Bit 9's read data or decode
+                               B1 and B2
+======================  =====  ===========================================  ================================
 
 The gates that drove the old read data of bits 8 and 12 keep their places and their
 driven inputs, with their outputs left open. The group keeps 10 of its 13 spares, and

@@ -26,15 +26,15 @@ and holds 182 spare cells. The hand-off views of release 1.2 are committed in
 
 ## Targets and results
 
-The measured figures come from run 8 ([runs/08_release_1_1.rst](runs/08_release_1_1.rst)),
-the release run: a clean checkout of commit fdc9187 rebuilt by `make release`, both
+The measured figures come from run 9 ([runs/09_release_1_2.rst](runs/09_release_1_2.rst)),
+the release run: a clean checkout of commit 430a52b rebuilt by `make release`, the three
 releases signed off at the release bars, with the project's own checks on the same
 databases. The figures that the project's own scripts give are marked (own).
 
-| Target | Limit | Release 1.1 (run 8) |
+| Target | Limit | Release 1.2 (run 9) |
 |---|---|---|
-| Clock `clk` | 1.0625 GHz (941.17 ps) at SS, 0.63 V, 100 C | setup slack +33.2 ps (TT +206.7, FF +273.8) |
-| Hold, at FF | met, and at least +10 ps in release 1.1 | hold slack +12.5 ps (SS +27.7, TT +17.8) |
+| Clock `clk` | 1.0625 GHz (941.17 ps) at SS, 0.63 V, 100 C | setup slack +33.2 ps (TT +207.3, FF +273.8) |
+| Hold, at FF | met, and at least +10 ps since release 1.1 | hold slack +12.5 ps (SS +27.7, TT +17.8) |
 | Shift mode, `clk` at 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps |
 | Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps (means 200.7 / 205.0 ps) |
 | Skew per domain (own) | 80 ps | 35.1 / 7.0 ps |
@@ -47,60 +47,81 @@ databases. The figures that the project's own scripts give are marked (own).
 | Per-stage slack from the routed database (own) | every stage positive | worst setup +33.1 ps (edge 13), worst hold +13.8 ps (edge 2) |
 | Pipeline register fanout after placement (own) | at most 32 loads | largest 27 loads |
 | Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 (`FIGURE iteration_cycles`) |
-| Cells at synthesis | about 50,000 | 52,802 (one lane) |
-| ECO frozen layout | pins, pin order, outline, placement, clock tree kept | no change but 19 swept gates; 362 cells added, none moved or resized |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars for both releases (31 and 32 passed) |
+| Cells at synthesis | about 50,000 | 52,574 for release 1.2's RTL; the layout keeps release 1.1's 52,802 |
+| Metal-only change, frozen | base layers, placement, pins, pin order, outline, clock tree, V7 to M9 | no cell added, removed, moved or resized; 11 nets rerouted, none a clock net |
+| Supply wiring against release 1.1 (own) | unchanged | 124,312 statements of VDD and VSS equal |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars for the three releases |
 
 ## Status
 
-Release 1.1 is commit fdc9187. Its release run ended in SIGNOFF PASS at the release bars
-for `yushan_est` (release 1.0, rebuilt byte for byte, 31 checks passed) and for
-`yushan_est_eco` (release 1.1, 32 checks passed), and every own check passed on both
-databases. The commits after fdc9187 add the run record, the README, the layout picture
-and notes. `signoff/pending` holds no rows, and there is no `tb/pending`. Release 1.0
-is commit ed87cb3 (run 7). Releases are named by commit.
+Release 1.2 is commit 430a52b. Its release run (run 9) ended in SIGNOFF PASS at the
+release bars for `yushan_est` (release 1.0), `yushan_est_eco` (release 1.1) and
+`yushan_est_1_2` (release 1.2), with every own check passing on the three databases.
+The commits after 430a52b add the run record, the README, the layout picture and notes.
+`signoff/pending` holds no rows, and there is no `tb/pending`. Release 1.1 is commit
+fdc9187 (run 8) and release 1.0 is commit ed87cb3 (run 7). Releases are named by commit.
 
-Release 1.1 changed the released block as an ECO. The frozen RTL, bench, cases and
-scripts stay as they are, so that `make final` still rebuilds release 1.0's routed
-database, and `make eco_base` takes it as the ECO's base only when its DEF has run 7's
-MD5. The RTL change (`eco/rtl.patch`) and the bench's new run (`eco/tb.patch`) are
-applied to a copy under `build/yushan_est_eco`, which is synthesized and carried into a
-copy of the routed database by four scripted stages: the functional patch, hold
-buffers behind the scan and sample inputs, spare cells and fill. The ECO has its own
-sign-off configuration (`signoff/yushan_est_eco.toml`), with the locked limits, a
-frozen table, goals on hold and setup, its own faults and its own views.
+Release 1.2 changes the ID register's VERSION field from 0x01 to 0x12 in the metal
+layers alone, as a block owner does once the base layers are made. The RTL, bench,
+cases and scripts of releases 1.0 and 1.1 stay as they are, so that make still rebuilds
+both databases byte for byte, and `make r12_base` takes release 1.1's routed database
+as the base only when its DEF has run 8's MD5. The RTL and bench change
+(`eco/release_1_2.patch`) is applied after release 1.1's patches to a copy under
+`build/yushan_est_1_2`, whose synthesis is the reference of sign-off's equiv check. The
+metal-only stage (`make r12_metal`) finds the three changed read-data registers and the
+offset-0x000 decode by query and simulation on the netlist of a copy of the database,
+rewires three spare cells of the group beside the AXI4-Lite registers, routes the 11
+touched nets in a scratch session with every other net held as special wiring, and
+splices their wiring into the patched DEF. Its report,
+`build/yushan_est_1_2/reports/14_metal.rpt`, lists each connection changed, the spares
+used and left, and the nets rerouted. Release 1.2 has its own sign-off configuration
+(`signoff/yushan_est_1_2.toml`) with the locked limits, a frozen table of the base
+layers, placement, pins, pin order, outline, clock tree and the layers V7, M8, V8 and M9,
+release 1.1's goals on hold and setup, a goal of at most 11 rerouted nets, its own
+faults and its own views.
 
-Closed in release 1.1: the residual estimator's gate after an abort, the lane's drain
-depth (closes 12 cycles after the last issue, was 17), input hold for the parent's flat
-timing (+1.9 to +16.4 ps on `scan_in`, +6.9 to +16.4 ps on `sample_data`), spare cells,
-the abort run at several points (`abort_points`), the fixed-latency assertion that
-expected words the lanes drop after an abort, and pictures that a release run no longer
-rewrites.
+Closed in release 1.2: the ID register tells release 1.2 from the earlier releases,
+the spare cells have carried a change, the supply wiring on the layers that signals
+share is compared with the base, and the floorplan and scan target check leaves fill
+out of the cell area.
 
 Known limits, each written down where it applies:
 
+- Releases 1.0 and 1.1 both read VERSION 0x01, so they cannot be told apart by the ID
+  register.
 - The SRAM timing and power views are typical only and carry no power, so paths
   through the SRAMs, the SRAM arcs of the block's own Liberty views, and the power and
   IR-drop figures are estimates (the SRAMs are taken at 4 mW each). The SRAMs have no
   layout in the kit, so DRC and LVS treat them as black boxes by their LEF pins.
 - Sign-off's rtl check proves the final netlist against the RTL except 644 of 33,982
   compare points in the tone estimator's correlation, which rest on 20,000 random
-  cycles. The project's equivalence check proves the ECO's final netlist equal to the
-  patched RTL in full.
-- Six mutants of the sign-off draw survive in both releases: 17, 24, 92, 99, 100 and
+  cycles. The project's equivalence check proves each later release's final netlist
+  equal to its patched RTL in full.
+- Six mutants of the sign-off draw survive in all releases: 17, 24, 92, 99, 100 and
   101. 101 is proved equivalent (`make formal`). The bench cannot observe a gate enable
   at the ports, so 99 and 17, which change only when a gate opens, and any mutant of
   release 1.1's gate change are caught only by the RTL's assertions, which mutant runs
   do not carry. The others have the reasoning and trace comparisons of
   [runs/06_closure.rst](runs/06_closure.rst).
-- The gate change saves a few tenths of a percent of each gate's cycles, and the hold
-  buffers switch with every sample beat, so workload and idle-heavy power read the
-  same in both releases (87.57 mW on the workload, 84.05 on gaps, 84.83 on abort).
-- The ECO finds changed cones by random simulation where their structure differs from
-  release 1.0's synthesis. Only the equivalence check shows that none was missed.
+- The gate change of release 1.1 saves a few tenths of a percent of each gate's cycles,
+  and its hold buffers switch with every sample beat, so workload and idle-heavy power
+  read the same in releases 1.0 and 1.1 (87.57 mW on the workload, 84.05 on gaps, 84.83
+  on abort). Release 1.2 reads 87.57 mW on the workload.
+- The ECO and the metal-only stage find changed cones, the decode and the edit points
+  by random simulation. Only the equivalence checks show that nothing was missed.
+- Release 1.2's new wires couple into their neighbours. The clock-to-output of
+  `s_axi_rdata[9]` rose by 12.3 ps at SS (8.2 at TT, 6.0 at FF) in the Liberty views and
+  that of `s_axi_rdata[8]` by 1.0 ps, within their budgets. The LEF lists the VDD and
+  VSS PIN sections first, with the same shapes, since the database is read back from
+  the spliced DEF.
+- The old gates of bits 8 and 12's read data stay in place with open outputs, and bit
+  9's AO22 spare takes each of its inputs twice.
 - The project's hold table (`make hold_tables`) reads the AXI4-Lite inputs about 14 ps
   below sign-off's timer, which credits the clock path shared on the divided clock's
-  branch. Sign-off's figure is the one signed off.
+  branch. At SS it reads release 1.2's other inputs 1.8 ps below release 1.1's, because
+  the constraints' reference register for port delays, the one nearest the mean clock
+  arrival, changed with arrivals that moved by under a femtosecond. Sign-off's figure
+  is the one signed off.
 - Release 1.0's fixed-latency assertion fails on the `abort` run at bench seeds 16, 22
   and 23, though the function is right. Release 1.1's patch mends it.
 - The layout depends on the thread count. The committed views come from 8-thread
