@@ -105,6 +105,17 @@ detailed router's violation count.
      - 59,791 cells, 54.1%
      - `08_release_1_1.rst`_
 
+   * - 9
+     - 430a52b (release 1.2), metal only on run 8's routed database
+     - Clean rebuild, three releases SIGNOFF PASS at the release bars
+     - +33.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 59,791 cells, 54.1%
+     - `09_release_1_2.rst`_
+
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
 .. _03_first_signoff.rst: 03_first_signoff.rst
@@ -113,3 +124,4 @@ detailed router's violation count.
 .. _06_closure.rst: 06_closure.rst
 .. _07_release.rst: 07_release.rst
 .. _08_release_1_1.rst: 08_release_1_1.rst
+.. _09_release_1_2.rst: 09_release_1_2.rst

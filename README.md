@@ -56,7 +56,8 @@ databases. The figures that the project's own scripts give are marked (own).
 
 Release 1.2 is commit 430a52b. Its release run (run 9) ended in SIGNOFF PASS at the
 release bars for `yushan_est` (release 1.0), `yushan_est_eco` (release 1.1) and
-`yushan_est_1_2` (release 1.2), with every own check passing on the three databases.
+`yushan_est_1_2` (release 1.2, 32 checks passed), with every own check passing on the
+three databases, in 114 min 46 s, and left the checkout clean.
 The commits after 430a52b add the run record, the README, the layout picture and notes.
 `signoff/pending` holds no rows, and there is no `tb/pending`. Release 1.1 is commit
 fdc9187 (run 8) and release 1.0 is commit ed87cb3 (run 7). Releases are named by commit.
