@@ -342,6 +342,13 @@ for {set round 0} {$round < 40} {incr round} {
 if {$offset > $axi_window} {
     puts [format "Warning: clk_axi lies %.1f ps after clk, and delay cannot take that back" $offset]
 }
+
+# The AXI budgets hold only with the two means within 30 ps
+set axi_limit 30.0
+set offset [expr {[mean [dict values [dict get $arrivals clk_axi]]] - [mean [dict values [dict get $arrivals clk]]]}]
+if {abs($offset) > $axi_limit} {
+    error [format "clk_axi mean lies %+.1f ps from clk's, more than %.0f ps" $offset $axi_limit]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -361,8 +368,8 @@ report_clock_skew -hold -scenes fast
 # Repair
 # ----------------------------------------------------------------------------
 
-set setup_margin 5
-set hold_margin  10
+set setup_margin $repair_setup_margin
+set hold_margin  $repair_hold_margin
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

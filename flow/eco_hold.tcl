@@ -26,7 +26,10 @@ foreach lib $lib_files {
         read_liberty -corner $corner $file
     }
 }
-read_db [stage_file 10_patch odb]
+# Release 1.1 repairs its patched database, the grade its routed one
+set hold_input  [flow_env HOLD_INPUT 10_patch]
+set hold_output [flow_env HOLD_OUTPUT 11_hold]
+read_db [stage_file $hold_input odb]
 set ::clock_tree_built 1
 
 set_mode func
@@ -372,7 +375,7 @@ puts [format "Nets to route again: %d, of which %d lost their wires" [dict size 
 
 global_route -end_incremental
 
-set drc_report [file join $report_dir 11_hold_drc.rpt]
+set drc_report [file join $report_dir ${hold_output}_drc.rpt]
 detailed_route \
     -output_drc $drc_report \
     -bottom_routing_layer [lindex $signal_layers 0] \
@@ -412,7 +415,7 @@ check_power_grid -net $ground_net
 # ----------------------------------------------------------------------------
 
 # Written ahead of extraction, which drops the router's patches
-save_stage 11_hold netlist
+save_stage $hold_output netlist
 
 extract_parasitics -for_timing -ext_model_file $rules_file
 set misses_after [hold_table after]
@@ -422,7 +425,7 @@ setup_table after
 # Report
 # ----------------------------------------------------------------------------
 
-set rerouted_report [file join $report_dir 11_hold_rerouted.rpt]
+set rerouted_report [file join $report_dir ${hold_output}_rerouted.rpt]
 set channel [open $rerouted_report w]
 set clock_nets 0
 foreach name [lsort $rerouted] {
@@ -436,7 +439,7 @@ foreach name [lsort $rerouted] {
 close $channel
 
 set lines {}
-lappend lines "Hold ECO of [stage_file 10_patch odb]"
+lappend lines "Hold ECO of [stage_file $hold_input odb]"
 lappend lines "Parasitics from the layout tool's extraction, before and after"
 lappend lines [format "Hold target %d ps, from input ports %d ps, from AXI inputs %d ps" $hold_target $port_target $axi_target]
 lappend lines ""
@@ -493,7 +496,7 @@ if {$misses_after == 0} {
     lappend lines "Hold ECO: $misses_after endpoint checks under target"
 }
 
-set channel [open [file join $report_dir 11_hold.rpt] w]
+set channel [open [file join $report_dir $hold_output.rpt] w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]

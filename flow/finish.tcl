@@ -10,7 +10,8 @@ foreach lib $lib_files {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db [stage_file 8_route odb]
+# The routed database, or the grade's after its hold repair
+read_db [stage_file [flow_env FINISH_INPUT 8_route] odb]
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics

@@ -197,6 +197,10 @@ set place_density    0.50
 set max_fanout       32
 set layer_adjustment 0.25
 
+# Margins of the repair after the clock tree, in ps
+set repair_setup_margin 5
+set repair_hold_margin  10
+
 # M8 and M9 carry only the grid. The platform gives them no resistance, which
 # stops the grid analysis, so they take the extraction rules' values.
 proc set_wire_parasitics {} {
@@ -227,4 +231,16 @@ proc save_stage {stage args} {
     if {"netlist" in $args} {
         write_verilog -remove_cells [list $::tap_cell] [stage_file $stage v]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Implementation settings
+# ----------------------------------------------------------------------------
+
+# An implementation other than release 1.0's names its own settings file,
+# sourced last so that it may set any of the above (the 1.125 GHz grade's is
+# flow/grade_1125.tcl)
+set grade_settings [flow_env GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+    source [file join $repo_dir $grade_settings]
 }

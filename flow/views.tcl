@@ -44,8 +44,11 @@ set ::clock_tree_built 1
 if {$view_kind eq "timing"} {
     set model_sdc_dir [file join $build_dir views_sdc $view_corner]
     file mkdir $model_sdc_dir
+    # The functional constraints and the clocks file beside them, release
+    # 1.0's or those that SDC_FILES names
+    set sdc_dir [file dirname [lindex $sdc_files 0]]
     foreach name {func.sdc clocks.sdc} {
-        set channel [open [file join $repo_dir constraints $name]]
+        set channel [open [file join $sdc_dir $name]]
         set lines [split [read $channel] \n]
         close $channel
         set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]

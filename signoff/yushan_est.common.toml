@@ -1,19 +1,8 @@
 # ----------------------------------------------------------------------------
 # yushan_est.common.toml
-# Modes, SRAM, scan and structure of every release
+# SRAM, scan and structure of every implementation. The modes are in one file
+# per implementation.
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # SRAM
