@@ -21,11 +21,14 @@ echo tb/fakeram7_256x256.sv >> $out/files.f
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $design >> $out/files.f
 echo "-v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $out/files.f
 
+# The implementation's clock period
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $design)
+
 # Simulation from unknown state. The simulator exits with 1 on a failed
 # assertion, which the bench's last line does not show.
 status=0
 poppy sim -f $out/files.f --top yushan_est_tb --seed $seed \
-  +test=short +four_state +period_ns=0.94117 > $out/sim.log 2> $out/sim.err || status=$?
+  +test=short +four_state +period_ns=$period > $out/sim.log 2> $out/sim.err || status=$?
 grep -v '^- ' $out/sim.log | tail -n 20
 
 last=$(tail -n 1 $out/sim.log)

@@ -6,7 +6,15 @@
 lassign $argv out_dir threads
 set rtl_files [lrange $argv 2 end]
 set platform  $env(PLATFORM_DIR)
+# The functional constraints come from SYNTH_SDC, release 1.0's by default
 set sdc_file  [file join [file dirname [info script]] .. constraints func.sdc]
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc_file [file normalize $env(SYNTH_SDC)]
+}
+if {![file exists $sdc_file]} {
+    error "synth.tcl: no constraints at '$sdc_file'"
+}
+puts "synth.tcl: constraints $sdc_file"
 
 set_thread_count $threads
 
