@@ -28,8 +28,9 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci signoff signoff_base release release_base release_1_1 release_1_2
-.PHONY: formal record
+.PHONY: equivalence early bench check ci ci_releases ci_grade signoff signoff_base release release_base release_1_1
+.PHONY: release_1_2 release_1125
+.PHONY: formal record record_1125
 .PHONY: pictures clean FORCE
 all: synth
 
@@ -39,6 +40,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/release_eco.mk
 include tools/release_1_2.mk
+include tools/grade_1125.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -84,15 +86,31 @@ bench:
 # ECO stages and the metal-only stage, the equivalence of each netlist with
 # its patched RTL, the floorplan and scan targets, and release 1.2's supply
 # and rerouted-net comparisons
-ci: bench place equivalence early check formal eco_bench eco_final eco_equivalence eco_check \
-    r12_bench r12_metal r12_equivalence r12_check r12_supply r12_rerouted
+# The grade needs none of the releases' databases, so its chain runs beside
+# theirs, each in a make of its own
+ci:
+	$(MAKE) -j2 ci_releases ci_grade
+
+ci_releases:
+	$(MAKE) -j1 bench place equivalence early check formal eco_bench eco_final eco_equivalence eco_check \
+	  r12_bench r12_metal r12_equivalence r12_check r12_supply r12_rerouted
+
+# The grade's bench, synthesis, placement, equivalence of the placed
+# netlist, early sign-off, floorplan and scan targets, and its LEF against
+# release 1.2's
+ci_grade:
+	$(MAKE) -j1 grade_bench grade_place grade_equivalence grade_early grade_check grade_views grade_lef
 
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
 
-# Release 1.0, release 1.1 (the ECO on 1.0's routed database) and release
-# 1.2 (the metal-only change on 1.1's)
-signoff: signoff_base signoff_eco signoff_r12
+# Release 1.0, release 1.1 (the ECO on 1.0's routed database), release 1.2
+# (the metal-only change on 1.1's) and the 1.125 GHz grade. One whole
+# sign-off runs at a time, and the grade's layout is built beside release
+# 1.0's.
+signoff:
+	$(MAKE) -j2 final grade_final
+	$(MAKE) -j1 signoff_base signoff_eco signoff_r12 signoff_1125
 
 signoff_base: final gds views
 	rm -f $(BUILD)/signoff.failed
@@ -116,11 +134,16 @@ release_1_1:
 release_1_2:
 	$(MAKE) signoff_r12 SIGNOFF_FLAGS=--release
 
-# The README's layout picture of release 1.2, renewed only here from the last
+# The 1.125 GHz grade alone
+release_1125:
+	$(MAKE) signoff_1125 SIGNOFF_FLAGS=--release
+
+# The README's layout pictures of release 1.2 and the grade, renewed only here from the last
 # build. The congestion picture stays run 6's, whose routed DEF release 1.0
 # still has, and make congestion_image IMAGE_LABEL=... renews it under build/.
 pictures:
 	cp $(R12_BUILD)/reports/layout.png doc/images/layout.png
+	cp $(G_BUILD)/reports/layout.png doc/images/layout_1125.png
 
 # The update unit's first-pass register read inverted changes no output
 formal:
@@ -129,11 +152,16 @@ formal:
 	grep -q PASS build/formal/update_first/status
 
 # Renews runs/signoff.csv from whole runs of the three releases, outside CI
-record: final gds views eco_final eco_gds eco_views r12_metal r12_gds r12_views
+record: final gds views eco_final eco_gds eco_views r12_metal r12_gds r12_views grade_final grade_gds grade_views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --record
+
+# The grade's figures alone
+record_1125: grade_final grade_gds grade_views
+	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --record
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
-	  build/signoff/r12_bench
+	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) $(G_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
+	  build/signoff/r12_bench build/signoff/grade_bench build/signoff/grade_early

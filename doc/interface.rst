@@ -142,7 +142,7 @@ The registers are listed in the following table. Offsets are in bytes.
 ====================  ==========  ======  ========================================================================================
 Offset                Name        Access  Fields
 ====================  ==========  ======  ========================================================================================
-0x000                 ID          RO      [31:16] 0x5945, [15:8] VERSION (see below), [1:0] NUM_LANES
+0x000                 ID          RO      [31:16] 0x5945, [15:8] VERSION, [7:4] GRADE (see below), [1:0] NUM_LANES
 0x004                 CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
 0x008                 STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO)
 0x010 + 4a            IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset 0
@@ -153,19 +153,21 @@ Other                 (none)      RO      Read as 0, writes ignored
 ====================  ==========  ======  ========================================================================================
 
 VERSION holds the major release in bits 15 to 12 and the minor release in bits 11 to 8.
-It tells the releases apart as the following table gives.
+GRADE gives the clock grade of the implementation, 0 for 1.0625 GHz and 1 for
+1.125 GHz. The implementations read the values in the following table.
 
-=======  =======  ===========
-Release  VERSION  ID read
-=======  =======  ===========
-1.0      0x01     0x5945_0101
-1.1      0x01     0x5945_0101
-1.2      0x12     0x5945_1201
-=======  =======  ===========
+==============  =======  =====  ===========
+Implementation  VERSION  GRADE  ID read
+==============  =======  =====  ===========
+1.0             0x01     0      0x5945_0101
+1.1             0x01     0      0x5945_0101
+1.2             0x12     0      0x5945_1201
+1.125 GHz       0x12     1      0x5945_1211
+==============  =======  =====  ===========
 
 The ID values are those of this block's single lane (NUM_LANES = 1). Releases 1.0 and 1.1
-read alike, so software and production test can tell release 1.2 from them but not
-the two from each other.
+read alike, so software and production test can tell release 1.2 and the 1.125 GHz
+grade from them but not the two from each other. The grade has release 1.2's function.
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a

@@ -704,3 +704,60 @@ nets that the change touches are routed in a separate session from the DEF, with
 other net held there as special wiring, on M2 to M7. Their wiring is then spliced into
 the patched DEF. The touched nets are the three new read-data nets, the nets that
 gained or lost a pin and the group's tie net, eleven in all. No clock net is among them.
+
+10. The 1.125 GHz grade
+=======================
+
+The 1.125 GHz grade is a second implementation of release 1.2's function for a chip
+that runs its FFT and detector at 1.125 GHz. It is built afresh from release 1.2's RTL
+with one more change, the ID register's GRADE field in bits 7 to 4, which reads 1, so
+the grade reads 0x5945_1211 (section 5.3 of the interface). Synthesis, scan, floorplan,
+grid, placement, clock tree, routing and fill run at the grade's clock. The level name
+is ``yushan_est`` as in every release, and its sign-off configuration is
+``yushan_est_1125``.
+
+10.1 Clocks
+-----------
+
+The grade's clocks are given in the following table.
+
+============  =========================  ==================  =====
+Clock         Frequency                  Period constrained  Mode
+============  =========================  ==================  =====
+clk           1.125 GHz                  888.88 ps           func
+clk_axi       562.5 MHz, divided by two  1777.76 ps          func
+clk, clk_axi  200 MHz                    5.0 ns              shift
+============  =========================  ==================  =====
+
+The uncertainties (30 ps for setup, 8 ps for hold), the derates, hold at FF, the
+insertion caps (350 and 420 ps), the skew cap (80 ps per domain), the clk_axi mean
+within 30 ps of clk's and the SLVT cap (28% of cells) are those of release 1.0.
+
+10.2 Port budgets
+-----------------
+
+The port budgets stay in picoseconds, as at 1.0625 GHz: 380 ps of input delay and
+420 ps of output delay on the clk interfaces, and 940 ps each way on AXI4-Lite. The
+paths of the FFT and the detector to and from the edge keep their delay at the faster
+clock, so the block's share of each edge path is 52 ps shorter than at 1.0625 GHz.
+Every input is still registered at the edge and every output still leaves a register.
+
+10.3 Drop-in outline
+--------------------
+
+The grade is a drop-in for release 1.2. The die (292.14 x 225.72 um), the macro places
+and orientations, the pins with their places, shapes and layers, the supply pins and
+the bump feed points are those of release 1.2, made by release 1.0's floorplan, pin
+and grid scripts. A parent can take either grade's LEF without a change to its
+floorplan. Only the placement, clock tree and routing inside the outline differ.
+
+10.4 What the grade designs in
+------------------------------
+
+The grade builds in what release 1.1 added by ECO. Hold repair on the routed database
+leaves at least 10 ps of hold at FF in both modes on every path, the scan and sample
+inputs included. The 182 spare cells of release 1.1 (section 8.6), in the same 13
+groups and mix, are created after global placement where each unit's registers are
+densest, with their inputs tied low. The clock divider stays where release 1.0's tree
+hangs it, and the clock tree stage stops when the clk and clk_axi means lie more than
+30 ps apart. The SRAM clock pins are tapped early, as in section 7.3.

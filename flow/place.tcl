@@ -11,6 +11,7 @@ set_wire_parasitics
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+if {[info exists ::spare_units]} { source [file join [file dirname [info script]] spares.tcl] }
 
 # ----------------------------------------------------------------------------
 # Repair
