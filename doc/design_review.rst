@@ -332,3 +332,75 @@ the same form as section 1.
        read back.
      - ``make r12_read_views`` of run 9.
 
+
+4. The 1.125 GHz grade
+======================
+
+The 1.125 GHz grade implements release 1.2's function afresh at 888.88 ps. The plan of
+the grade was read against the requirements and the repository before the work, and the
+findings of that reading are G1 to G5. G6 and G7 were found in release 1.2's records. Each
+is given in the following table in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The synthesis script read ``constraints/func.sdc`` by a fixed path, so the grade
+       would have been synthesized at 941.17 ps without an error. The earlier releases'
+       stages depend on ``constraints/*.sdc``, the layout environment fixed
+       ``SDC_FILES``, and the shared entries held the 941.17 ps modes.
+     - Serious
+     - Synthesis takes ``SYNTH_SDC`` (release 1.0's file by default) and prints the
+       path, and the grade's rule stops unless it names the grade's file. The grade's
+       SDCs are in ``constraints/1125/``, and the modes are in one file per
+       implementation.
+     - Fault ``g_synth_base_sdc``. Releases 1.0 to 1.2 rebuild with their DEF MD5s.
+   * - G2
+     - The CORDIC's two worst stages are consecutive, so useful skew that helps one
+       takes from the next.
+     - Minor
+     - No skew is used. The grade closed with synthesis at its own period, and neither
+       SLVT placement by hand, skew nor an RTL change was needed.
+     - Run 10, section 1.
+   * - G3
+     - With the divider at the root, clk_axi's mean would lie about 150 ps ahead of
+       clk's, and the tree stage only warned when clk_axi was late.
+     - Serious
+     - The divider stays where release 1.0's tree hangs it, and the clock tree stage
+       stops when the two means lie more than 30 ps apart.
+     - Fault ``g_axi_branch_late`` (six delay cells behind the divider's gate: the
+       stage stops at +343.0 ps).
+   * - G4
+     - The grade would read release 1.2's ID.
+     - Serious
+     - The ID register has a GRADE field in bits 7 to 4, and the grade reads
+       0x5945_1211. The bench expects the value of the implementation under test.
+     - The grade's bench (``make grade_bench``).
+   * - G5
+     - CI stood at 19 min 17 s against its 20-minute aim, and the grade adds its own
+       chain.
+     - Minor
+     - The grade's chain runs in a make of its own beside the releases' chain.
+     - CI's time in the README.
+   * - G6
+     - The specification says that each SRAM counts 4 mW, while sign-off adds the 4 mW
+       to the Liberty's own clock-pin energy of about 3 mW, so each SRAM counts about
+       7 mW.
+     - Minor
+     - The specification and the run records state the SRAM power as sign-off takes
+       it, and that the power and IR-drop figures lie above what 4 mW per SRAM would
+       give.
+     - Specification section 7.4, run 10.
+   * - G7
+     - Release 1.2's release run found no locked files for release 1.0's lock item,
+       since the copy was placed beside the clone after that sign-off began.
+     - Minor
+     - The release run of the grade has the locked files beside the clone from its
+       start.
+     - Run 10.

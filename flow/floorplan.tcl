@@ -393,6 +393,39 @@ set excludes [list -exclude bottom:[expr {$clk_x - 1.0}]-[expr {$rst_x + 1.0}]]
 foreach {x0 x1} $strap_columns {
     lappend excludes -exclude bottom:$x0-$x1
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v {*}$excludes
+
+# An implementation that is a drop-in for a released block takes every
+# signal pin's layer and shape from that release's abstract, since the pin
+# placer follows the netlist
+if {[info exists pin_reference]} {
+    set channel [open [file join $repo_dir $pin_reference]]
+    set pin_name ""
+    set placed 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+            set layer ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$pin_name ni {"" VDD VSS clk rst_n} && $layer ne ""
+                  && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            place_pin -pin_name $pin_name -layer $layer \
+                -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            foreach bpin [[$block findBTerm $pin_name] getBPins] {
+                $bpin setPlacementStatus PLACED
+            }
+            incr placed
+            set pin_name ""
+        }
+    }
+    close $channel
+    puts "Pins placed from $pin_reference: $placed"
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "pin [$bterm getName] has no place in $pin_reference"
+        }
+    }
+} else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v {*}$excludes
+}
 
 save_stage 1_floorplan

@@ -3,8 +3,16 @@
 # Layout settings of the 1.125 GHz grade, after flow/settings.tcl
 # ----------------------------------------------------------------------------
 
-# The floorplan, pins, grid and scan are release 1.0's. Only what the grade
+# The floorplan, grid and scan are release 1.0's. Only what the grade
 # changes inside the outline is set here.
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every signal pin as in release 1.2's abstract, so that the parent takes
+# either grade without a change
+set pin_reference views/1_2/yushan_est.lef
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -23,6 +23,7 @@ needs   = ["build/yushan_est_1125/views/yushan_est.lef"]
 [[fault]]
 name    = "g_synth_base_sdc"
 patch   = "tools/faults/grade_synth_base_sdc.patch"
+build   = "rm -f build/yushan_est_1125/stamps/grade_synth.md5"
 command = "make THREADS=4 grade_synth"
 says    = "grade synthesis did not read constraints/1125/func.sdc"
 
