@@ -83,7 +83,8 @@ G_LAYOUT_ENV := BUILD_DIR=$(G_BUILD) NETLIST=$(G_BUILD)/synth/yushan_est.v \
 
 # $(1) stage, $(2) script, $(3) input, $(4) checks, $(5) further options
 define grade_stage
-STAMP_grade_$(1) = $(3) flow/$(2).tcl flow/settings.tcl flow/grade_1125.tcl flow/spares.tcl tools/run_stage.tcl $(G_SDCS)
+STAMP_grade_$(1) = $(3) flow/$(2).tcl flow/settings.tcl flow/grade_1125.tcl flow/spares.tcl tools/run_stage.tcl $(G_SDCS) \
+                   views/1_2/yushan_est.lef
 
 $(G_BUILD)/$(1).odb: $(G_BUILD)/stamps/grade_$(1).md5
 	mkdir -p $(G_LOGS)
