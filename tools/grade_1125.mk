@@ -276,7 +276,16 @@ grade_early: $(G_BUILD)/6_place.def
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --early $(G_BUILD)/6_place.def --out build/signoff/grade_early
 
 G_OWN_CHECKS := grade_check grade_stage_slack grade_slvt_share grade_scan_shift grade_clock grade_four_state \
-                grade_read_views grade_image grade_final_equivalence grade_lef
+                grade_read_views grade_image grade_final_equivalence grade_lef grade_worst_paths
+
+# Worst setup paths at SS and hold paths at FF of each mode, from the
+# grade's last whole sign-off run
+.PHONY: grade_worst_paths
+
+grade_worst_paths:
+	$(call grade_need,build/signoff/yushan_est_1125/timing,signoff_1125)
+	python3 flow/worst_paths.py build/signoff/yushan_est_1125 --output $(G_BUILD)/reports/worst_paths.rst
+	@echo "wrote $(G_BUILD)/reports/worst_paths.rst"
 
 signoff_1125: grade_final grade_gds grade_views
 	rm -f $(G_BUILD)/signoff.failed
