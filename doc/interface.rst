@@ -289,7 +289,9 @@ bumps stand at x = 25 + 50i um and y = 25 + 50j um from the block's origin, and 
 bumps at x = 50 + 50i um and y = 50 + 50j um, 24 VDD and 20 VSS bumps in all. Each
 stands on a 16 um pad that feeds the M9 strap segments of its own net beneath it. The
 whole 2% static IR-drop budget belongs to this level, and the block's figure of 1.25%
-(8.7 mV, at the workload's power with each SRAM at 4 mW) uses 62% of it. The drop in
+(8.7 mV, at the workload's power) uses 62% of it. Each SRAM counts its Liberty view's
+clock-pin energy and leakage, about 3.0 mW, plus a 4 mW estimate, so the figure lies
+above what 4 mW per SRAM alone would give. The drop in
 the bumps, the package and any parent grid ahead of the bumps must fit in the rest.
 
 7.4 Clock
@@ -399,7 +401,8 @@ on ``sample_data``, and the parent had to check those ports first.
 
 The SRAMs have a typical timing view only, which serves every corner with a 10% derate.
 Arcs of the block's views whose paths pass through an SRAM are therefore estimates, and
-so are the power and IR-drop figures, which take each SRAM at 4 mW.
+so are the power and IR-drop figures, which take each SRAM at its view's clock-pin
+energy and leakage plus a 4 mW estimate, about 7 mW in all.
 
 The SDC holds the functional mode as the block was signed off, in ps and fF: clocks,
 margins, derates, port delays, the BUFx4_ASAP7_75t_L driver and the 4 fF load. Its port

@@ -510,7 +510,13 @@ from the top. Signals use M1 to M7 only. The block's supply pins are its M9 stra
 The static IR drop is at most 2% per rail. The block is one level, so it takes the
 whole budget. For the analysis the parent's connection is modelled as micro-bumps on a
 50 um pitch per rail, VDD and VSS interleaved, each fed over the M9 strap segments under
-a 16 um pad. Each SRAM counts 4 mW, an estimate since the models carry no power.
+a 16 um pad.
+
+The SRAM models carry no power of their own beyond the energy of the clock pin and the
+leakage in the Liberty view, about 3.0 mW per SRAM at 1.0625 GHz. Sign-off adds the
+4 mW estimate of each SRAM to that figure, so each SRAM counts about 7.0 mW, and the
+nine count 63.1 mW in release 1.2. The power and IR-drop figures of every release are
+therefore above what 4 mW per SRAM alone would give.
 
 7.5 Cells
 ---------
