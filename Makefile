@@ -29,7 +29,7 @@ export PLATFORM_DIR
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
 .PHONY: equivalence early bench check ci ci_releases ci_grade signoff signoff_base release release_base release_1_1
-.PHONY: release_1_2 release_1125
+.PHONY: release_1_2 release_1125 signoff_releases
 .PHONY: formal record record_1125
 .PHONY: pictures clean FORCE
 all: synth
@@ -104,13 +104,15 @@ ci_grade:
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
 
-# Release 1.0, release 1.1 (the ECO on 1.0's routed database), release 1.2
-# (the metal-only change on 1.1's) and the 1.125 GHz grade. One whole
-# sign-off runs at a time, and the grade's layout is built beside release
-# 1.0's.
+# Release 1.0, release 1.1 (the ECO on 1.0's routed database) and release
+# 1.2 (the metal-only change on 1.1's) in turn, and the 1.125 GHz grade, which
+# needs none of their databases, beside them. Two whole sign-offs took about
+# 30 GB together.
 signoff:
-	$(MAKE) -j2 final grade_final
-	$(MAKE) -j1 signoff_base signoff_eco signoff_r12 signoff_1125
+	$(MAKE) -j2 signoff_releases signoff_1125
+
+signoff_releases:
+	$(MAKE) -j1 signoff_base signoff_eco signoff_r12
 
 signoff_base: final gds views
 	rm -f $(BUILD)/signoff.failed

@@ -13,6 +13,20 @@ yushan_est,setup_slack_ns,0.033247
 yushan_est,synth_cells,52469
 yushan_est,timed_endpoints,48566
 yushan_est,wire_length_um,632889
+yushan_est_1125,bench_iteration_cycles,7783
+yushan_est_1125,cell_area_um2,9302.52
+yushan_est_1125,core_area_um2,63723.3
+yushan_est_1125,die_area_um2,65941.8
+yushan_est_1125,excepted_endpoints,8
+yushan_est_1125,exceptions,10
+yushan_est_1125,hold_slack_ns,0.012315
+yushan_est_1125,max_delays_ns,7.66664
+yushan_est_1125,period_ns,0.88888
+yushan_est_1125,power_mw,91.0171
+yushan_est_1125,setup_slack_ns,0.050285
+yushan_est_1125,synth_cells,53868
+yushan_est_1125,timed_endpoints,48564
+yushan_est_1125,wire_length_um,637983
 yushan_est_1_2,bench_iteration_cycles,7783
 yushan_est_1_2,cell_area_um2,9146.3
 yushan_est_1_2,core_area_um2,63723.3

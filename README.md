@@ -5,24 +5,35 @@ takes the four EHT-LTF symbols of a trigger-based frame (484 tones on four anten
 estimates each user's common phase per symbol and phase slope across tones (carrier
 and sampling offsets) and each antenna's receive IQ imbalance over up to three
 iterations, and streams the per-user channel estimates and the image residuals to the
-MIMO detector. It is an ASAP7 hard macro at 1.0625 GHz with about 52,800 standard
-cells and nine 256 x 256 SRAMs, configured over AXI4-Lite. The specification is
-[doc/specification.rst](doc/specification.rst) and the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+MIMO detector. It is an ASAP7 hard macro at 1.0625 GHz, and in a second grade at
+1.125 GHz, with about 53,000 standard cells and nine 256 x 256 SRAMs, configured over
+AXI4-Lite. The specification is [doc/specification.rst](doc/specification.rst) and the
+ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-This is release 1.2 of the block for chip integration, a change in the metal layers
-alone on release 1.1's routed database. Its ID register's VERSION field reads 0x12, so
-that software and production test can tell it from releases 1.0 and 1.1, which read
-0x01. Three of release 1.1's spare cells carry the change, and every cell, the fill,
-the supply wiring and the layers V7 to M9 are as in release 1.1. Release 1.1, an ECO on
-release 1.0's routed database, closes its clock gates after an abort and as soon as a
-lane's pipeline has drained, keeps at least 10 ps of hold on the scan and sample inputs
-and holds 182 spare cells. The hand-off views of release 1.2 are committed in
-[views/1_2/](views/1_2), release 1.1's in [views/eco/](views/eco) and release 1.0's in
+Two implementations of release 1.2's function are handed to chip integration, as the
+following table gives. Both have the same die, pins and supply pins, so a parent takes
+either LEF without a change to its floorplan.
+
+| Implementation | Clock | Built as | ID read | Views |
+|---|---|---|---|---|
+| Release 1.2 | 1.0625 GHz | Metal-only change on release 1.1's routed database | 0x5945_1201 | [views/1_2/](views/1_2) |
+| 1.125 GHz grade (`yushan_est_1125`) | 1.125 GHz | New base from release 1.2's RTL | 0x5945_1211 | [views/1125/](views/1125) |
+
+Release 1.2 changes only the ID register's VERSION field (0x12), on three of release
+1.1's spare cells, with every cell, the fill, the supply wiring and the layers V7 to M9
+as in release 1.1. Release 1.1, an ECO on release 1.0's routed database, closes its
+clock gates after an abort and as soon as a lane's pipeline has drained, keeps at least
+10 ps of hold on the scan and sample inputs and holds 182 spare cells. The 1.125 GHz
+grade is synthesized, placed, clocked and routed afresh at 888.88 ps. It reads GRADE 1
+in bits 7 to 4 of the ID register, and it builds in what release 1.1 added by ECO: hold
+of at least 10 ps on every path and the 182 spare cells in release 1.1's groups and mix.
+Release 1.1's views are in [views/eco/](views/eco) and release 1.0's in
 [views/](views). The integrator's notes are section 7 of
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), and the grade is section 10 of the
+specification.
 
 ![Routed layout of release 1.2, run 9](doc/images/layout.png)
+![Routed layout of the 1.125 GHz grade, run 10](doc/images/layout_1125.png)
 
 ## Targets and results
 
