@@ -439,3 +439,37 @@ Release 1.2 used three spares of the group ``axi0`` (a NOR2, a NAND2 and an AO22
 ID register's new version, so that group keeps 10 of its 13 and the other groups all of
 theirs (specification section 9.2).
 
+
+7.10 The 1.125 GHz grade
+------------------------
+
+The 1.125 GHz grade takes release 1.2's place in a parent without a change to the
+floorplan. Its LEF has the same size and the same 536 PIN sections, shapes and layers
+as release 1.2's, with its own obstructions, and its supply pins and bump feed points
+are those of section 7.3. Its views are in ``views/1125``. The parent times the grade
+with its own Liberty views and SDC, whose clocks are 888.88 ps for ``clk`` and
+1777.76 ps for ``clk_axi``. The port budgets are those of section 1.1 in picoseconds,
+so the parent's share of each edge path is 52 ps shorter than at 1.0625 GHz. The ID
+register reads 0x5945_1211 (section 5.3).
+
+The grade holds release 1.1's 182 spares in the same 13 groups and mix, created at
+placement where each unit's registers are densest. The groups' centres are given in the
+following table, in um from the block's origin.
+
+==========  ==============================  ======  ======
+Group       Unit                            x       y
+==========  ==============================  ======  ======
+lane0       ``g_lane[0].u_user_lane``       157.14  129.66
+lane1       ``g_lane[0].u_user_lane``       129.49  96.35
+tone0       ``g_lane[0].u_tone_estimator``  194.14  91.74
+resid0      ``u_resid_estimator``           253.44  97.61
+image0      ``u_image_comp``                102.43  93.07
+update0     ``u_update_unit``               118.16  53.58
+update1     ``u_update_unit``               162.17  43.89
+sequencer0  ``u_sequencer``                 138.56  80.17
+axi0        ``u_axi_regs``                  97.45   60.31
+reader0     ``u_sample_reader``             53.88   102.19
+reader1     ``u_sample_reader``             101.98  113.21
+ingest0     ``u_sample_ingest``             26.84   130.06
+stream0     ``u_est_stream``                253.54  124.51
+==========  ==============================  ======  ======
