@@ -88,6 +88,10 @@ $(R12_BUILD)/13_base.odb: $(R12_BUILD)/stamps/r12_base.md5
 $(R12_BUILD)/13_base.def $(R12_BUILD)/13_base.v $(R12_BUILD)/base/yushan_est.def $(R12_BUILD)/base/spares.tsv \
   $(R12_BUILD)/scan_chains.tsv: $(R12_BUILD)/13_base.odb ;
 
+# Release 1.1's files that the base takes, made by its stages, so that
+# make release_1_2 also starts from a clean checkout
+$(ECO_BUILD)/reports/12_spares.tsv: $(ECO_BUILD)/12_spares.odb ;
+
 # ----------------------------------------------------------------------------
 # Metal-only stage
 # ----------------------------------------------------------------------------
