@@ -155,3 +155,80 @@ workload's power would read about 60.4 mW for release 1.2 and 62.4 mW for the gr
 The drop at that power was not run. The earlier run records call the 63.1 mW "the
 SRAMs' estimate", which holds only for 36 mW of it.
 
+4. Release run
+==============
+
+The grade's release is commit 9305203. A fresh clone of it, with an empty build folder
+and an empty HOME and a copy of the locked files beside it from the start, was rebuilt
+and signed off by ``make release`` at the default 8 threads, from 23:33. Make ran the
+releases' chain and the grade's chain side by side, each sign-off at the release bars
+and followed by the own checks on its database. Two whole sign-offs together took
+about 30 GB. The grade's sign-off ended at 00:58 and release 1.0's at 00:51, with the
+lock item passing in both::
+
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  faults       9 of 9 items passed, 57 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS yushan_est: 31 passed; not applicable: frozen, antenna, levels
+
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 212 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS yushan_est_1125: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1's sign-off followed on release 1.0's database and ended at 02:03::
+
+    ECO base: build/yushan_est/9_final.def equals release 1.0's routed DEF
+    PASS  frozen       6 of 6 items passed, 542 s
+    PASS  faults       10 of 10 items passed, 86 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS yushan_est_eco: 32 passed; not applicable: antenna, levels
+
+Every own check of the three passed. With two sign-offs side by side each took about
+75 minutes, the mutant runs alone 63 to 75 minutes, so release 1.2's sign-off would
+have ended after the session's time. It was run instead in a second fresh clone of the
+same commit from 00:50, by ``make eco_final`` and then ``make release_1_2``, which
+rebuilt releases 1.0 and 1.1 as its bases, and the first clone's make was stopped at
+02:04 as it began release 1.2's stages, after release 1.1's own checks. ``make
+release_1_2`` alone had stopped at once in that clone, since make found no rule for
+release 1.1's spare report; commit 58a061b gives it one. Release 1.2's sign-off
+ended::
+
+    Release 1.2 base: build/yushan_est_eco/13_final.def equals release 1.1's routed DEF
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  frozen       10 of 10 items passed, 778 s
+    PASS  faults       12 of 12 items passed, 385 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS yushan_est_1_2: 32 passed; not applicable: antenna, levels
+    pass supply: 124312 statements equal (VDD 62105, VSS 62207), connections equal
+    pass rerouted: 11 nets changed, all 11 touched by the stage
+    make exit 0
+
+That clone's run took 76 min 21 s and ended at 02:27, with every own check passing.
+
+The DEFs equal the recorded ones: release 1.0's 5975aed0ca15a5737e50e62730b96e8f (run
+7), release 1.1's c8c6bbb5819597e3ff5e655795aa5117 (run 8), release 1.2's
+fe9b9ff0adcc20f3abffb15b8a6524bf (run 9),
+and the grade's 82aadf7a6965a6e0fbef1129668eecce, that of the working build which
+wrote its rows of ``runs/signoff.csv``. The grade's views and layout picture equal the
+committed ones, and both checkouts were clean afterwards.
+
+CI (``bash .ci/run``) passed from a clean clone of 2e871af with an empty HOME in 35 min
+12 s, beside the grade's whole sign-off at 8 threads on the same machine. It was not
+timed alone, so its time without that load is not known, and the 20-minute aim was
+not shown to be met.
+
+5. Not checked
+==============
+
+- CI's time alone, as above.
+- The grade's SRAM paths, power and IR drop rest on the SRAMs' typical views, as in the
+  releases. The drop at 4 mW per SRAM alone was not run.
+- Sign-off's rtl check proved 9,779 of 10,425 registers' next states of the grade and
+  left the tone estimator's correlation to random cycles, as in release 1.0. The
+  project's equivalence check proved the final netlist in full.
+- The spare check of the place stage compares the groups with the mix of
+  ``flow/grade_1125.tcl``, not with release 1.1's table in ``flow/eco_spares.tcl``.
+- The grade has no RTL change for timing, so the CORDIC fallback of one iteration per
+  stage was not built.

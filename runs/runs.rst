@@ -115,6 +115,16 @@ detailed router's violation count.
      - 0
      - 59,791 cells, 54.1%
      - `09_release_1_2.rst`_
+   * - 10
+     - 9305203 (1.125 GHz grade), new base at 888.88 ps
+     - Clean rebuild, four configurations SIGNOFF PASS at the release bars
+     - +50.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 61,503 cells, 53.5%
+     - `10_grade_1125.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -125,3 +135,4 @@ detailed router's violation count.
 .. _07_release.rst: 07_release.rst
 .. _08_release_1_1.rst: 08_release_1_1.rst
 .. _09_release_1_2.rst: 09_release_1_2.rst
+.. _10_grade_1125.rst: 10_grade_1125.rst

@@ -37,41 +37,68 @@ specification.
 
 ## Targets and results
 
-The measured figures come from run 9 ([runs/09_release_1_2.rst](runs/09_release_1_2.rst)),
-the release run: a clean checkout of commit 430a52b rebuilt by `make release`, the three
-releases signed off at the release bars, with the project's own checks on the same
-databases. The figures that the project's own scripts give are marked (own).
+The figures of release 1.2 come from run 9 ([runs/09_release_1_2.rst](runs/09_release_1_2.rst)),
+a clean checkout of commit 430a52b rebuilt by `make release`. Those of the 1.125 GHz
+grade come from run 10 ([runs/10_grade_1125.rst](runs/10_grade_1125.rst)), whose
+release run rebuilt commit 9305203 from a clean checkout, and the grade's sign-off
+there equals that of the working build which wrote its rows of `runs/signoff.csv`. The
+figures that the project's own scripts give are marked (own).
 
-| Target | Limit | Release 1.2 (run 9) |
-|---|---|---|
-| Clock `clk` | 1.0625 GHz (941.17 ps) at SS, 0.63 V, 100 C | setup slack +33.2 ps (TT +207.3, FF +273.8) |
-| Hold, at FF | met, and at least +10 ps since release 1.1 | hold slack +12.5 ps (SS +27.7, TT +17.8) |
-| Shift mode, `clk` at 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps |
-| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps (means 200.7 / 205.0 ps) |
-| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps |
-| clk_axi mean against clk mean (own) | within 30 ps | 4.3 ps after |
-| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) |
-| Outline | frozen die, at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2), unchanged |
-| Routing layers (own) | signals M1 to M7, M8 and M9 power | signals on M2 to M7, clock on M4 to M7, supply pins on M9 |
-| Static IR drop, 4 mW per SRAM, bump model | at most 2% per rail | 1.25% (8.7 mV), 87.6 mW on the workload |
-| Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL |
-| Per-stage slack from the routed database (own) | every stage positive | worst setup +33.1 ps (edge 13), worst hold +13.8 ps (edge 2) |
-| Pipeline register fanout after placement (own) | at most 32 loads | largest 27 loads |
-| Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 (`FIGURE iteration_cycles`) |
-| Cells at synthesis | about 50,000 | 52,574 for release 1.2's RTL; the layout keeps release 1.1's 52,802 |
-| Metal-only change, frozen | base layers, placement, pins, pin order, outline, clock tree, V7 to M9 | no cell added, removed, moved or resized; 11 nets rerouted, none a clock net |
-| Supply wiring against release 1.1 (own) | unchanged | 124,312 statements of VDD and VSS equal |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars for the three releases |
+| Target | Limit (release 1.2 / grade) | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) |
+|---|---|---|---|
+| Clock `clk` at SS, 0.63 V, 100 C | 941.17 / 888.88 ps | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) |
+| Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) |
+| Shift mode, 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps | setup +2,308.0 ps, hold +12.3 ps |
+| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps | 228.5 / 214.6 ps |
+| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps | 31.3 / 9.9 ps |
+| clk_axi mean against clk mean (own) | within 30 ps | +4.3 ps | +0.5 ps |
+| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) | 15.4% (9,480 of 61,503) |
+| Outline | at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2) | the same die |
+| Pins and supply pins against release 1.2 (own) | equal | | 536 PIN sections equal |
+| Routing layers (own) | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M4 to M7, supply pins on M9 | the same |
+| Power on the workload | | 87.6 mW, 63.1 mW of it the SRAMs | 91.0 mW, 64.6 mW of it the SRAMs |
+| Static IR drop, bump model | at most 2% per rail | 1.25% (8.7 mV) | 1.28% (9.0 mV) |
+| Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL | the same RTL |
+| Per-stage slack (own) | every stage positive | setup +33.1 ps (edge 13), hold +13.8 ps (edge 2) | setup +42.6 ps (edge 7), hold +14.6 ps (edges 1 and 4) |
+| Pipeline register fanout after placement (own) | at most 32 loads | 27 | 24 |
+| Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 | 7,783 |
+| Cells at synthesis | about 50,000 | 52,574 (layout keeps release 1.1's 52,802) | 53,868 |
+| Spare cells | release 1.1's 182 in 13 groups | 179 left, 3 used | 182 in 13 groups, at placement |
+| ID register | tells implementations apart | 0x5945_1201 | 0x5945_1211 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars |
+
+Each SRAM counts its Liberty view's clock-pin energy and leakage (about 3.0 mW at
+1.0625 GHz and 3.2 mW at 1.125 GHz) plus the 4 mW estimate of the specification, so
+the power and IR-drop figures lie above what 4 mW per SRAM alone would give.
 
 ## Status
 
-Release 1.2 is commit 430a52b. Its release run (run 9) ended in SIGNOFF PASS at the
-release bars for `yushan_est` (release 1.0), `yushan_est_eco` (release 1.1) and
-`yushan_est_1_2` (release 1.2, 32 checks passed), with every own check passing on the
-three databases, in 114 min 46 s, and left the checkout clean.
-The commits after 430a52b add the run record, the README, the layout picture and notes.
-`signoff/pending` holds no rows, and there is no `tb/pending`. Release 1.1 is commit
-fdc9187 (run 8) and release 1.0 is commit ed87cb3 (run 7). Releases are named by commit.
+The 1.125 GHz grade is commit 9305203. Its release run (run 10) rebuilt releases
+1.0, 1.1 and 1.2 byte for byte and the grade from clean checkouts with the locked files
+beside them, and ended in SIGNOFF PASS at the release bars for all four configurations, with every own
+check passing. `make release` signed off releases 1.0 and 1.1
+and the grade, and release 1.2 was signed off by `make release_1_2` in a second clone
+of the same commit beside it, to fit the session's time. The commits after 9305203 give
+that target its missing rule, and add the run record, the README and notes. Release 1.2 is commit 430a52b (run 9), release 1.1
+is commit fdc9187 (run 8) and release 1.0 is commit ed87cb3 (run 7). Releases are named
+by commit. `signoff/pending` holds no rows, and there is no `tb/pending`.
+
+The grade is built by release 1.0's scripts from release 1.2's RTL with one more patch
+(`eco/grade_1125.patch`, the GRADE field), at the grade's own constraints in
+`constraints/1125/`, in `build/yushan_est_1125`. Synthesis and the layout stages take
+their constraints from the environment, release 1.0's by default, so no grade file is
+an input of the releases' stages. The `func` and `shift` modes are in one file per
+implementation (`signoff/yushan_est.modes.toml`, `signoff/yushan_est_1125.modes.toml`).
+The grade places every signal pin from release 1.2's abstract, creates release 1.1's
+spare groups after global placement where each unit's registers are densest, repairs
+hold on the routed database with release 1.1's hold stage, and stops at the clock tree
+stage if the clk and clk_axi means lie more than 30 ps apart. Synthesis at 888.88 ps
+closed setup at the first attempt, so no RTL change for timing was made.
+
+Closed with the grade: a 1.125 GHz implementation that a parent takes in place of
+release 1.2, an ID that tells it from release 1.2, constraints and modes by
+implementation, the SRAM power stated as sign-off counts it, and a release run with the
+lock item passing for every configuration.
 
 Release 1.2 changes the ID register's VERSION field from 0x01 to 0x12 in the metal
 layers alone, as a block owner does once the base layers are made. The RTL, bench,
@@ -101,10 +128,12 @@ Known limits, each written down where it applies:
 
 - Releases 1.0 and 1.1 both read VERSION 0x01, so they cannot be told apart by the ID
   register.
-- The SRAM timing and power views are typical only and carry no power, so paths
-  through the SRAMs, the SRAM arcs of the block's own Liberty views, and the power and
-  IR-drop figures are estimates (the SRAMs are taken at 4 mW each). The SRAMs have no
-  layout in the kit, so DRC and LVS treat them as black boxes by their LEF pins.
+- The SRAM timing and power views are typical only, so paths through the SRAMs, the
+  SRAM arcs of the block's own Liberty views, and the power and IR-drop figures are
+  estimates. Each SRAM counts its view's clock-pin energy and leakage plus 4 mW, about
+  7 mW, as the specification's section 7.4 gives, and the run records up to run 9
+  called the 63.1 mW of the nine "the SRAMs' estimate". The SRAMs have no layout in the
+  kit, so DRC and LVS treat them as black boxes by their LEF pins.
 - Sign-off's rtl check proves the final netlist against the RTL except 644 of 33,982
   compare points in the tone estimator's correlation, which rest on 20,000 random
   cycles. The project's equivalence check proves each later release's final netlist
@@ -138,6 +167,17 @@ Known limits, each written down where it applies:
   and 23, though the function is right. Release 1.1's patch mends it.
 - The layout depends on the thread count. The committed views come from 8-thread
   builds, the default.
+- The grade's spare-cell check at placement compares the groups with the mix that
+  `flow/grade_1125.tcl` gives, not with release 1.1's own table, which stays in
+  `flow/eco_spares.tcl`. Both hold the same values today.
+- The grade's early sign-off judges the placed layout's constraints, taps and
+  structure, not its slack. The placed timing of the run record is the layout tool's
+  report with the scan flip-flops, clock gates, derates and uncertainty in and ideal
+  clocks.
+- The grade's hold repair adds 151 buffers (138 behind the scan and sample inputs),
+  which switch with every sample beat, as in release 1.1.
+- CI took 35 min 12 s beside a whole sign-off of the grade and was not timed alone, so
+  its 20-minute aim is not shown to be met.
 - The clock tree builder hangs the divider about halfway down the tree rather than at
   the root. The image estimate holds only under the input conditions of specification
   section 3.9.
@@ -158,29 +198,39 @@ the patched RTL and checks the ECO's floorplan and scan targets. For release 1.2
 the same bench checks on its patched copy, checks release 1.1's routed DEF against its
 MD5, runs the metal-only stage, proves release 1.2's netlist equal to its patched RTL,
 checks its floorplan and scan targets with the fill in place, and compares its supply
-wiring and rerouted nets with release 1.1's DEF. It leaves out the sign-off of the
-routed layouts, their GDS and views, which `make release` runs. CI passed in 19 min 17 s
-from a clean clone of 472d615 with an empty HOME.
+wiring and rerouted nets with release 1.1's DEF. Beside that chain, in a make of its
+own, it runs the grade's lock, design, bench, mutants and coverage checks, its
+synthesis at 888.88 ps, its layout through placement, the equivalence of its placed
+netlist with its patched RTL, its early sign-off, its floorplan and scan targets, and
+its layout through routing and views for the comparison of its LEF with release 1.2's.
+It leaves out the sign-off of the routed layouts and their GDS, which `make release`
+runs. CI (`bash .ci/run`) passed from a clean clone of 2e871af with an empty HOME in
+35 min 12 s, while a whole sign-off of the grade ran at 8 threads on the same machine.
+It was not timed alone.
 
-`make release` rebuilds every result from a clean checkout, signs off releases 1.0, 1.1
-and 1.2 in turn at the release bars (`--release`), each followed by the project's own
-checks on its database, and stops with a failure if any of them fails. `make signoff`
-does the same at the ordinary bars. `make release_base` rebuilds and signs off release
-1.0 alone, `make release_1_1` release 1.1 with release 1.0's database as its base, and
-`make release_1_2` release 1.2 with both earlier databases as its bases. The own checks
-of release 1.1 are the `eco_*` targets of [tools/release_eco.mk](tools/release_eco.mk),
-and those of release 1.2 the `r12_*` targets of
-[tools/release_1_2.mk](tools/release_1_2.mk). `make pictures` copies the layout picture
+`make release` rebuilds every result from a clean checkout and signs off releases 1.0,
+1.1 and 1.2 in turn, and the grade beside them, at the release bars (`--release`), each
+followed by the project's own checks on its database, and stops with a failure if any
+of them fails. `make signoff` does the same at the ordinary bars. `make release_base`
+rebuilds and signs off release 1.0 alone, `make release_1_1` release 1.1 with release
+1.0's database as its base, `make release_1_2` release 1.2 with both earlier databases
+as its bases, and `make release_1125` the grade alone. The own checks of release 1.1 are
+the `eco_*` targets of [tools/release_eco.mk](tools/release_eco.mk), those of release
+1.2 the `r12_*` targets of [tools/release_1_2.mk](tools/release_1_2.mk), and those of
+the grade the `grade_*` targets of [tools/grade_1125.mk](tools/grade_1125.mk), among
+them `grade_lef`, which compares the grade's LEF with release 1.2's and fails on any
+difference in size, pin shapes or layers. `make pictures` copies the layout pictures
 from the build into `doc/images`, and nothing else writes there.
 
-`make views`, `make eco_views` and `make r12_views` write each release's hand-off views
-under its build folder, beside the GDS, netlist and SPEF in `final/`. `make copy_views`,
-`make eco_copy_views` and `make r12_copy_views` renew `views/`, `views/eco/` and
-`views/1_2/`, which sign-off's rebuilt check holds equal to them. The `read_views`
-targets read the committed views back as a parent would. `make hold_tables` gives hold
-by start point for the three releases and the read-data timing of releases 1.1 and 1.2.
-`make record` renews `runs/signoff.csv` for all three. `build/` may be a link to a
-folder elsewhere and is never committed.
+`make views`, `make eco_views`, `make r12_views` and `make grade_views` write each
+implementation's hand-off views under its build folder, beside the GDS, netlist and
+SPEF in `final/`. `make copy_views`, `make eco_copy_views`, `make r12_copy_views` and
+`make grade_copy_views` renew `views/`, `views/eco/`, `views/1_2/` and `views/1125/`,
+which sign-off's rebuilt check holds equal to them. The `read_views` targets read the
+committed views back as a parent would. `make hold_tables` gives hold by start point
+for the three releases and the read-data timing of releases 1.1 and 1.2. `make record`
+renews `runs/signoff.csv` for all four configurations and `make record_1125` for the
+grade alone. `build/` may be a link to a folder elsewhere and is never committed.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools listed with
@@ -194,14 +244,14 @@ so flat timing across a hierarchy does not apply.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
-| eco/ | Releases 1.1 and 1.2: RTL and bench patches, design files, base MD5s |
+| eco/ | Releases 1.1 and 1.2 and the grade: RTL and bench patches, design files, base MD5s |
 | tb/ | Top-level testbench, the SRAM simulation model and the property proof |
 | model/ | Bit-exact reference model, table and case generators, model self-checks |
 | tests/ | Generated testbench cases, the scan shift test and the planted faults |
-| constraints/ | Timing constraints by mode (`func`, `shift`) |
+| constraints/ | Timing constraints by mode (`func`, `shift`), the grade's in constraints/1125 |
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO and metal-only stages and the project's own checks |
 | tools/ | Tool-specific make includes, synthesis script and notes |
-| signoff/ | Sign-off configurations of the three releases, locked limits, bump feed points, faults and open items |
-| views/ | Hand-off views of release 1.0, of release 1.1 in views/eco and of release 1.2 in views/1_2 |
+| signoff/ | Sign-off configurations of the three releases and the grade, locked limits, modes, bump feed points, faults and open items |
+| views/ | Hand-off views of release 1.0, of release 1.1 in views/eco, of release 1.2 in views/1_2 and of the grade in views/1125 |
 | doc/ | Specification, interface and design review |
 | runs/ | Run table and run records |
