@@ -215,14 +215,15 @@ wrote its rows of ``runs/signoff.csv``. The grade's views and layout picture equ
 committed ones, and both checkouts were clean afterwards.
 
 CI (``bash .ci/run``) passed from a clean clone of 2e871af with an empty HOME in 35 min
-12 s, beside the grade's whole sign-off at 8 threads on the same machine. It was not
-timed alone, so its time without that load is not known, and the 20-minute aim was
-not shown to be met.
+12 s, beside the grade's whole sign-off at 8 threads on the same machine. A second CI
+run from a clean clone of af8c6b7 with nothing beside it had not ended after 20 minutes,
+when it was in release 1.1's stages, so CI is above its 20-minute aim. Its end was not
+awaited.
 
 5. Not checked
 ==============
 
-- CI's time alone, as above.
+- CI's whole time alone, as above.
 - The grade's SRAM paths, power and IR drop rest on the SRAMs' typical views, as in the
   releases. The drop at 4 mW per SRAM alone was not run.
 - Sign-off's rtl check proved 9,779 of 10,425 registers' next states of the grade and

@@ -176,8 +176,8 @@ Known limits, each written down where it applies:
   clocks.
 - The grade's hold repair adds 151 buffers (138 behind the scan and sample inputs),
   which switch with every sample beat, as in release 1.1.
-- CI took 35 min 12 s beside a whole sign-off of the grade and was not timed alone, so
-  its 20-minute aim is not shown to be met.
+- CI took 35 min 12 s beside a whole sign-off of the grade, and over 20 minutes alone,
+  above its 20-minute aim.
 - The clock tree builder hangs the divider about halfway down the tree rather than at
   the root. The image estimate holds only under the input conditions of specification
   section 3.9.
@@ -206,7 +206,8 @@ its layout through routing and views for the comparison of its LEF with release 
 It leaves out the sign-off of the routed layouts and their GDS, which `make release`
 runs. CI (`bash .ci/run`) passed from a clean clone of 2e871af with an empty HOME in
 35 min 12 s, while a whole sign-off of the grade ran at 8 threads on the same machine.
-It was not timed alone.
+A second CI run from a clean clone of af8c6b7 with nothing beside it had not ended after
+20 minutes (it was in release 1.1's stages), so CI is above its 20-minute aim.
 
 `make release` rebuilds every result from a clean checkout and signs off releases 1.0,
 1.1 and 1.2 in turn, and the grade beside them, at the release bars (`--release`), each
