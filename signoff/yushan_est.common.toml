@@ -1,17 +1,8 @@
 # ----------------------------------------------------------------------------
 # yushan_est.common.toml
-# SRAM, scan and structure of every implementation. The modes are in one file
-# per implementation.
+# Scan and structure of every implementation. The modes and the SRAM model
+# are in files of their own.
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# SRAM
-# ----------------------------------------------------------------------------
-
-# The bench's model gives unknown read data except in the cycle after a read
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["tb/fakeram7_256x256.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -6,7 +6,7 @@
 # The bump feed points are written by flow/power_sources.tcl, and the modes,
 # the SRAM, scan and structure are shared with release 1.1's configuration
 include = ["signoff/yushan_est.limits.toml", "signoff/yushan_est.common.toml",
-           "signoff/yushan_est.modes.toml",
+           "signoff/yushan_est.sram.toml", "signoff/yushan_est.modes.toml",
            "signoff/yushan_est.sources.toml", "signoff/yushan_est.faults.toml"]
 design  = "design.json"
 

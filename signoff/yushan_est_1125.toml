@@ -6,7 +6,7 @@
 # The grade's locked limits and modes, release 1.0's SRAM, scan, structure
 # and feed points, which the drop-in floorplan keeps, and the grade's faults
 include = ["signoff/yushan_est_1125.limits.toml", "signoff/yushan_est.common.toml",
-           "signoff/yushan_est_1125.modes.toml",
+           "signoff/yushan_est.sram.toml", "signoff/yushan_est_1125.modes.toml",
            "signoff/yushan_est.sources.toml", "signoff/yushan_est_1125.faults.toml"]
 name    = "yushan_est_1125"
 design  = "eco/design_1125.json"

@@ -6,7 +6,7 @@
 # Release 1.0's limits, modes and feed points, with the ECO's own faults,
 # goals, frozen start and views
 include = ["signoff/yushan_est.limits.toml", "signoff/yushan_est.common.toml",
-           "signoff/yushan_est.modes.toml",
+           "signoff/yushan_est.sram.toml", "signoff/yushan_est.modes.toml",
            "signoff/yushan_est.sources.toml", "signoff/yushan_est_eco.faults.toml"]
 name    = "yushan_est_eco"
 design  = "eco/design.json"
