@@ -84,7 +84,7 @@ G_LAYOUT_ENV := BUILD_DIR=$(G_BUILD) NETLIST=$(G_BUILD)/synth/yushan_est.v \
 # $(1) stage, $(2) script, $(3) input, $(4) checks, $(5) further options
 define grade_stage
 STAMP_grade_$(1) = $(3) flow/$(2).tcl flow/settings.tcl flow/grade_1125.tcl flow/spares.tcl tools/run_stage.tcl $(G_SDCS) \
-                   views/1_2/yushan_est.lef
+                   views/1_2/yushan_est.lef flow/eco_spares.tcl
 
 $(G_BUILD)/$(1).odb: $(G_BUILD)/stamps/grade_$(1).md5
 	mkdir -p $(G_LOGS)
@@ -270,7 +270,7 @@ grade_final_equivalence: $(G_DB)
 # ----------------------------------------------------------------------------
 
 grade_bench: $(G_SRC)/applied
-	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade_bench
+	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --only $(BENCH_ONLY) --out build/signoff/grade_bench
 
 grade_early: $(G_BUILD)/6_place.def
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --early $(G_BUILD)/6_place.def --out build/signoff/grade_early
@@ -289,7 +289,7 @@ grade_worst_paths:
 
 signoff_1125: grade_final grade_gds grade_views
 	rm -f $(G_BUILD)/signoff.failed
-	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(G_BUILD)/signoff.failed
+	$(SLOT) $(SIGNOFF) run $(G_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(G_BUILD)/signoff.failed
 	$(MAKE) -k $(G_OWN_CHECKS) || touch $(G_BUILD)/signoff.failed
 	test ! -e $(G_BUILD)/signoff.failed
 
