@@ -163,11 +163,13 @@ Implementation  VERSION  GRADE  ID read
 1.1             0x01     0      0x5945_0101
 1.2             0x12     0      0x5945_1201
 1.125 GHz       0x12     1      0x5945_1211
+1.3             0x13     1      0x5945_1311
 ==============  =======  =====  ===========
 
 The ID values are those of this block's single lane (NUM_LANES = 1). Releases 1.0 and 1.1
 read alike, so software and production test can tell release 1.2 and the 1.125 GHz
-grade from them but not the two from each other. The grade has release 1.2's function.
+grade from them but not the two from each other. The grade has release 1.2's function,
+and release 1.3 has the grade's function and clocks.
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a

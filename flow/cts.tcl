@@ -73,10 +73,18 @@ foreach region [$block getRegions] {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
+# Where each SRAM has its own clock gate (::sram_gates), the gate's clock pin
+# goes to the tap in place of the macro's, which stays on the gate's output.
+# The gate then stands beside the macro's clock pin.
+if {[info exists ::sram_gates]} {
+    source [file join [file dirname [info script]] sram_gates.tcl]
+}
+
 # The tree builder would put the nine SRAMs on a macro tree of their own,
 # clocked well before the registers. Their pins leave the clock net here and
 # are hung on the register tree once it is built.
 set sram_pins {}
+set tap_pins  {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -84,9 +92,16 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "clk"} {
             lappend sram_pins $iterm
-            $iterm disconnect
+            if {[info exists ::sram_gates]} {
+                lappend tap_pins [sram_gate_clock $iterm]
+            } else {
+                lappend tap_pins $iterm
+            }
         }
     }
+}
+foreach pin $tap_pins {
+    $pin disconnect
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
@@ -247,15 +262,21 @@ proc nearest_tap {x y wanted} {
 
 set tap_buffers {}
 set index 0
-foreach iterm $sram_pins {
+foreach iterm $sram_pins tap_pin $tap_pins {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] - pin_x pin_y
-    $iterm connect [nearest_tap $pin_x $pin_y [expr {$tap_target - 22.0}]]
     set side [expr {[$inst getOrient] in {R0 MX} ? -1.5 : 1.5}]
+    set lead 22.0
+    if {$tap_pin ne $iterm} {
+        place_sram_gate [$tap_pin getInst] $pin_x $pin_y $side
+        set side [expr {3.0 * $side}]
+        set lead [expr {$lead + $sram_gate_delay}]
+    }
+    $tap_pin connect [nearest_tap $pin_x $pin_y [expr {$tap_target - $lead}]]
     set location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
-    insert_buffer -buffer_cell $tap_buffer -load_pins [sta::db_to_sta $iterm] -location $location \
+    insert_buffer -buffer_cell $tap_buffer -load_pins [sta::db_to_sta $tap_pin] -location $location \
         -buffer_name sram_clock_$index -net_name sram_clock_$index
-    lappend tap_buffers [[[$iterm getNet] getFirstOutput] getInst]
+    lappend tap_buffers [[[$tap_pin getNet] getFirstOutput] getInst]
     incr index
 }
 detailed_placement
@@ -283,6 +304,25 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# A gated SRAM's gate is sized first, to the arrival nearest the target
+if {[info exists ::sram_gates]} {
+    foreach iterm $sram_pins tap_pin $tap_pins {
+        set gate [$tap_pin getInst]
+        set best ""
+        set best_error 1e9
+        foreach name $sram_gate_sizes {
+            $gate swapMaster [$db findMaster $name]
+            estimate_parasitics -placement
+            set error [expr {abs([pin_arrival slow [sta::db_to_sta $iterm]] - $tap_target)}]
+            if {$error < $best_error} {
+                set best $name
+                set best_error $error
+            }
+        }
+        $gate swapMaster [$db findMaster $best]
+    }
+}
+
 # The tree's arrivals near a macro lie 20 to 40 ps apart, so the tap buffer's
 # size and flavour take up what the choice of net leaves
 set tap_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -307,6 +347,9 @@ puts "SRAM clock arrivals at SS"
 foreach iterm $sram_pins {
     set arrival [pin_arrival slow [sta::db_to_sta $iterm]]
     puts [format "  %-44s %6.1f ps  (%+.1f from the register mean)" [[$iterm getInst] getName] $arrival [expr {$arrival - $clock_mean}]]
+}
+if {[info exists ::sram_gates] && [check_sram_gates] > 0} {
+    error "a macro clock pin is not driven by its own gate"
 }
 
 # ----------------------------------------------------------------------------

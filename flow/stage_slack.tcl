@@ -78,7 +78,7 @@ set stage_map {
     u_sample_reader         {s1_*}                                      1
     u_sample_reader         {*}                                         -
 
-    u_image_comp            {beta}                                      -
+    u_image_comp            {beta drain}                                -
     u_image_comp            {valid_pipe last_pipe}                      {$bit}
     u_image_comp            {*_2}                                       2
     u_image_comp            {u_image_multiply.part_*}                   3
