@@ -17,7 +17,7 @@ mkdir -p $out
 
 # Sources, then the SRAM model and the bench
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $design > $out/files.f
-echo tb/fakeram7_256x256.sv >> $out/files.f
+echo ${SRAM_MODEL:-tb/fakeram7_256x256.sv} >> $out/files.f
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $design >> $out/files.f
 echo "-v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $out/files.f
 

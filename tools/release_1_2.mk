@@ -283,14 +283,14 @@ r12_image:
 # ----------------------------------------------------------------------------
 
 r12_bench: $(R12_SRC)/applied
-	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/r12_bench
+	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) --only $(BENCH_ONLY) --out build/signoff/r12_bench
 
 R12_OWN_CHECKS := r12_check r12_stage_slack r12_slvt_share r12_scan_shift r12_clock r12_four_state \
                   r12_read_views r12_image r12_equivalence r12_supply r12_rerouted
 
 signoff_r12: r12_metal r12_gds r12_views
 	rm -f $(R12_BUILD)/signoff.failed
-	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(R12_BUILD)/signoff.failed
+	$(SLOT) $(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(R12_BUILD)/signoff.failed
 	$(MAKE) -k $(R12_OWN_CHECKS) || touch $(R12_BUILD)/signoff.failed
 	test ! -e $(R12_BUILD)/signoff.failed
 

@@ -277,13 +277,13 @@ eco_image:
 # ----------------------------------------------------------------------------
 
 eco_bench: $(ECO_SRC)/applied
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only $(BENCH_ONLY) --out build/signoff/eco_bench
 
 ECO_OWN_CHECKS := eco_check eco_stage_slack eco_slvt_share eco_scan_shift eco_clock eco_four_state \
                   eco_read_views eco_image eco_equivalence
 
 signoff_eco: eco_final eco_gds eco_views
 	rm -f $(ECO_BUILD)/signoff.failed
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(ECO_BUILD)/signoff.failed
+	$(SLOT) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(ECO_BUILD)/signoff.failed
 	$(MAKE) -k $(ECO_OWN_CHECKS) || touch $(ECO_BUILD)/signoff.failed
 	test ! -e $(ECO_BUILD)/signoff.failed
