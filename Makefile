@@ -26,11 +26,15 @@ comma := ,
 
 export PLATFORM_DIR
 
+# Checks of the bench runs; CI leaves mutants and coverage of some
+# configurations to sign-off
+BENCH_ONLY ?= lock,design,bench,mutants,coverage
+
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci ci_releases ci_grade signoff signoff_base release release_base release_1_1
-.PHONY: release_1_2 release_1125 signoff_releases
-.PHONY: formal record record_1125
+.PHONY: equivalence early bench check ci ci_base ci_grade ci_1_3 ci_benches signoff signoff_base release release_base release_1_1
+.PHONY: release_1_2 release_1125 release_1_3
+.PHONY: formal record record_1125 record_1_3
 .PHONY: pictures clean FORCE
 all: synth
 
@@ -41,6 +45,7 @@ include tools/eco.mk
 include tools/release_eco.mk
 include tools/release_1_2.mk
 include tools/grade_1125.mk
+include tools/release_1_3.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -79,44 +84,50 @@ early: $(EARLY_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out build/signoff/early
 
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(BENCH_ONLY) --out build/signoff/bench
 
-# Releases 1.1 and 1.2 in CI: each patched copy's bench, mutants and
-# coverage, the bases rebuilt to their routed databases with their sums, the
-# ECO stages and the metal-only stage, the equivalence of each netlist with
-# its patched RTL, the floorplan and scan targets, and release 1.2's supply
-# and rerouted-net comparisons
-# The grade needs none of the releases' databases, so its chain runs beside
-# theirs, each in a make of its own
+# CI runs, in four makes side by side: the lock, design and bench checks of
+# every configuration, with mutants and coverage on release 1.0's RTL and on
+# release 1.3's, and the three bases that are built afresh (release 1.0, the
+# grade and release 1.3) through placement, with the equivalence of their
+# placed netlists, their early sign-off and their floorplan and scan targets.
+# Releases 1.1's and 1.2's routed stages, the routed views with their LEF
+# comparisons and the other configurations' mutants and coverage run in make
+# signoff.
+CI_BENCH := lock,design,bench
+
 ci:
-	$(MAKE) -j2 ci_releases ci_grade
+	$(MAKE) -j4 ci_base ci_grade ci_1_3 ci_benches
 
-ci_releases:
-	$(MAKE) -j1 bench place equivalence early check formal eco_bench eco_final eco_equivalence eco_check \
-	  r12_bench r12_metal r12_equivalence r12_check r12_supply r12_rerouted
+ci_base:
+	$(MAKE) -j1 place equivalence early check formal bench
 
-# The grade's bench, synthesis, placement, equivalence of the placed
-# netlist, early sign-off, floorplan and scan targets, and its LEF against
-# release 1.2's
 ci_grade:
-	$(MAKE) -j1 grade_bench grade_place grade_equivalence grade_early grade_check grade_views grade_lef
+	$(MAKE) -j1 grade_place grade_equivalence grade_early grade_check grade_bench BENCH_ONLY=$(CI_BENCH)
+
+ci_1_3:
+	$(MAKE) -j1 r13_bench r13_place r13_equivalence r13_early r13_check
+
+ci_benches:
+	$(MAKE) -j1 eco_bench r12_bench BENCH_ONLY=$(CI_BENCH)
 
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
 
-# Release 1.0, release 1.1 (the ECO on 1.0's routed database) and release
-# 1.2 (the metal-only change on 1.1's) in turn, and the 1.125 GHz grade, which
-# needs none of their databases, beside them. Two whole sign-offs took about
-# 30 GB together.
-signoff:
-	$(MAKE) -j2 signoff_releases signoff_1125
+# Each configuration is signed off as soon as its database exists, in one
+# make, so that the bases are built once. Releases 1.1 and 1.2 wait for the
+# routed databases that they change, and the grade and release 1.3 need none.
+# Two whole sign-offs took about 30 GB together, so no more than two run side
+# by side (tools/signoff_slot.sh).
+SIGNOFF_SLOTS := 2
+SLOT          := tools/signoff_slot.sh $(SIGNOFF_SLOTS)
 
-signoff_releases:
-	$(MAKE) -j1 signoff_base signoff_eco signoff_r12
+signoff:
+	$(MAKE) -j5 signoff_base signoff_eco signoff_r12 signoff_1125 signoff_1_3
 
 signoff_base: final gds views
 	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(SLOT) $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k $(OWN_CHECKS) worst_paths congestion_image || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
@@ -140,6 +151,10 @@ release_1_2:
 release_1125:
 	$(MAKE) signoff_1125 SIGNOFF_FLAGS=--release
 
+# Release 1.3 alone
+release_1_3:
+	$(MAKE) signoff_1_3 SIGNOFF_FLAGS=--release
+
 # The README's layout pictures of release 1.2 and the grade, renewed only here from the last
 # build. The congestion picture stays run 6's, whose routed DEF release 1.0
 # still has, and make congestion_image IMAGE_LABEL=... renews it under build/.
@@ -154,16 +169,23 @@ formal:
 	grep -q PASS build/formal/update_first/status
 
 # Renews runs/signoff.csv from whole runs of the three releases, outside CI
-record: final gds views eco_final eco_gds eco_views r12_metal r12_gds r12_views grade_final grade_gds grade_views
+record: final gds views eco_final eco_gds eco_views r12_metal r12_gds r12_views grade_final grade_gds grade_views \
+        r13_final r13_gds r13_views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --record
 
 # The grade's figures alone
 record_1125: grade_final grade_gds grade_views
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --record
 
+# Release 1.3's figures alone
+record_1_3: r13_final r13_gds r13_views
+	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --record
+
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) $(G_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
-	  build/signoff/r12_bench build/signoff/grade_bench build/signoff/grade_early
+	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) $(G_BUILD) $(R13_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
+	  build/signoff/r12_bench build/signoff/grade_bench build/signoff/grade_early build/signoff/r13_bench \
+	  build/signoff/r13_early
