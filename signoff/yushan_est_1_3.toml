@@ -40,10 +40,17 @@ min    = 0.010
 # Power
 # ----------------------------------------------------------------------------
 
-# At most 10% below the grade's 91.02 mW on the workload (run 10)
+# At most 10% below the grade's 91.02 mW on the workload (run 10), and at most
+# the figure that the SRAMs' measured duties give: 91.02 mW less 3.03 mW times
+# each SRAM's idle fraction (24.23 mW over the nine), plus 1 mW (specification
+# section 11.3)
 [[goal]]
 figure = "power_mw"
 max    = 81.9
+
+[[goal]]
+figure = "power_mw"
+max    = 67.8
 
 # ----------------------------------------------------------------------------
 # Hand-off views
