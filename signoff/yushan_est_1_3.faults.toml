@@ -72,3 +72,15 @@ build   = "tests/faults/patch_source.sh build/yushan_est_1_3/src tests/faults/st
 command = "make THREADS=1 r13_sim R13_TEST=backpressure"
 says    = "a_gate_open"
 needs   = ["build/yushan_est_1_3/src/applied"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The grade's own tables given as release 1.3's: no SRAM clock is gated and
+# the idle-heavy power is the grade's
+[[fault]]
+name    = "r13_power_ungated"
+build   = "test -s tests/faults/power_grade/gaps/tables/total.tsv"
+command = "python3 flow/power_check.py --release-workload tests/faults/power_grade/workload --release-gaps tests/faults/power_grade/gaps --grade-gaps tests/faults/power_grade/gaps"
+says    = "POWER CHECK FAIL"
