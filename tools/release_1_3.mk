@@ -278,7 +278,7 @@ r13_early: $(R13_BUILD)/6_place.def
 	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --early $(R13_BUILD)/6_place.def --out build/signoff/r13_early
 
 R13_OWN_CHECKS := r13_check r13_sram_gates r13_stage_slack r13_slvt_share r13_scan_shift r13_clock r13_four_state \
-                r13_read_views r13_image r13_final_equivalence r13_lef r13_worst_paths
+                r13_read_views r13_image r13_final_equivalence r13_lef r13_worst_paths r13_duty r13_power
 
 # Worst setup paths at SS and hold paths at FF of each mode, from the
 # last whole sign-off run of release 1.3
@@ -358,3 +358,32 @@ r13_sim:
 r13_duty: $(R13_SRC)/applied
 	DUTY_DIR=$(R13_BUILD)/duty THREADS=$(THREADS) tools/sram_duty.sh $(R13_SRC) workload
 	DUTY_DIR=$(R13_BUILD)/duty THREADS=$(THREADS) tools/sram_duty.sh $(R13_SRC) gaps
+
+# ----------------------------------------------------------------------------
+# Power against the grade
+# ----------------------------------------------------------------------------
+
+.PHONY: r13_power r13_power_workload r13_power_gaps r13_power_grade_workload r13_power_grade_gaps
+
+# Power by group and unit of release 1.3 and the grade on the workload and the
+# idle-heavy case (tools/power.mk), each case in a folder of its own, and the
+# check of release 1.3 against the grade: gaps at least 20% lower, each SRAM's
+# clock pin within 10% of its energy times its enabled share
+R13_POWER := $(R13_BUILD)/power
+G_POWER   := $(G_BUILD)/power
+
+r13_power:
+	$(call r13_need,$(R13_DB) $(G_DB),r13_final grade_final)
+	$(MAKE) -j4 r13_power_workload r13_power_gaps r13_power_grade_workload r13_power_grade_gaps
+	python3 flow/power_check.py --release-workload $(R13_POWER)/workload/workload \
+	  --release-gaps $(R13_POWER)/gaps/gaps --grade-gaps $(G_POWER)/gaps/gaps
+
+r13_power_workload r13_power_gaps: r13_power_%:
+	$(MAKE) power_units PU_BUILD=$(R13_BUILD) PU_TEST=$* PU_OUT=$(R13_POWER)/$* PU_SRAM_MODEL=$(R13_MODEL) PU_THREADS=2
+
+r13_power_grade_workload r13_power_grade_gaps: r13_power_grade_%:
+	$(MAKE) power_units PU_BUILD=$(G_BUILD) PU_TEST=$* PU_OUT=$(G_POWER)/$* PU_SIGNOFF_MW=$(G_SIGNOFF_MW_$*) PU_THREADS=2
+
+# The grade's sign-off power of run 10 on each case
+G_SIGNOFF_MW_workload := 91.02
+G_SIGNOFF_MW_gaps     := 87.22
