@@ -40,6 +40,7 @@ all: synth
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/release_eco.mk
