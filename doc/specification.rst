@@ -767,3 +767,140 @@ groups and mix, are created after global placement where each unit's registers a
 densest, with their inputs tied low. The clock divider stays where release 1.0's tree
 hangs it, and the clock tree stage stops when the clk and clk_axi means lie more than
 30 ps apart. The SRAM clock pins are tapped early, as in section 7.3.
+
+11. Release 1.3
+===============
+
+Release 1.3 is the low-power revision of the 1.125 GHz grade. It keeps the grade's
+function, clocks, die, pins, supply pins and bump feed points, and changes how the
+SRAM clocks and the clocks of idle units run. It is built afresh like the grade, from
+release 1.2's RTL with the grade's patch and one more patch, at 888.88 ps, and reads
+0x5945_1311 (VERSION 0x13, GRADE 1). Its sign-off configuration is ``yushan_est_1_3``,
+with the grade's limits, constraints and modes.
+
+11.1 SRAM clock gates
+---------------------
+
+The SRAM's Liberty view charges 1.345 pJ on each rising and each falling edge of its
+clock, whether or not the SRAM is enabled, which is 3.03 mW per SRAM at 1.125 GHz. In
+release 1.3 each SRAM wrapper drives the macro's clock pin from its own clock gate,
+enabled by the SRAM's ``ce`` and opened by ``test_mode`` in the scan modes. Every read
+and write has ``ce`` high, so the gate passes exactly the edges at which the SRAM acts,
+and the data are unchanged.
+
+The gate is placed beside the macro's clock pin and drives that pin alone. Its clock
+pin is tapped from the ungated register tree so that the macro's clock pin arrives
+about 50 ps ahead of the register tree's mean, as in section 7.3. The enable is
+captured at the gate about 60 ps before the macro's pin and has over 250 ps of setup
+slack at SS. The clock tree stage stops when a macro clock pin is not driven by a gate
+of its own.
+
+A gated SRAM sees no edge without a read, so it keeps its read data where the ungated
+macro's model gives unknown data. Release 1.3's SRAM model therefore also turns its
+read data unknown 1.25 clock periods after each read, unless another read has come by
+then. The capture one cycle after a read sees the data, and any later use fails.
+
+11.2 Unit clock gates
+---------------------
+
+Image compensation, the update unit and the estimate stream get clock gates of their
+own, as the lanes and estimators have. Each gate is built from the clock-gate wrapper,
+its enable is the unit's activity, the reset or a drain count, and ``test_mode`` opens
+it in the scan modes. The registers that tell when the unit is active, the drain
+counters and the registers that drive output ports stay on the ungated clock. The
+gates open and close as the following table gives.
+
+======================  ==========================================================  ===========
+Unit                    Gate open                                                   Registers
+======================  ==========================================================  ===========
+Image compensation      In every cycle with a valid sample on the stage-1 bus, in   788
+                        the four cycles after it, and in every cycle in which the
+                        update unit loads the image coefficients
+Update unit             From the cycle in which an update starts while angles or    1,211
+                        ratio parts are issued, and for eight cycles after the
+                        last issue (16 cycles an update with one lane)
+Estimate stream         From the cycle after a read-out starts while the read       536
+                        sequence is active, stalls included, and for two cycles
+                        after the last read
+======================  ==========================================================  ===========
+
+Every gate is also open while the block reset is asserted. An assertion in each unit
+holds that its gate is open in every cycle in which a register behind it must load a
+value that is used. The estimate stream's output beat registers drive the ``est_*``
+ports and stay on the ungated clock, as do the update unit's phase, slope and image
+registers (608 bits), which load at each frame start and feed the lanes.
+
+The other units stay on the ungated clock, for the reasons in the following table.
+
+======================  ==========================================================
+Unit                    Reason
+======================  ==========================================================
+Sample reader           Active on 89% of the workload's cycles
+Sample ingest           Synthesis already gates 1,174 of its 1,200 registers
+AXI4-Lite registers     119 registers on the half-rate clk_axi; the enable would
+                        need the AXI inputs, which have the whole budget
+Sequencer               44 registers, active on every cycle of a frame
+======================  ==========================================================
+
+11.3 Power goals
+----------------
+
+The saving of an SRAM's gate is its clock-pin power, 3.03 mW at 1.125 GHz, times the
+fraction of cycles in which the SRAM is idle. The bench's workload was run on release
+1.3's RTL with a counter on every SRAM (``make r13_duty``), which gives the enabled
+fractions of the following table. The workload uses one lane, so three channel SRAMs
+are never enabled.
+
+=================  ================  ================  =================
+SRAM               Enabled, workload  Enabled, gaps     Saving, workload
+=================  ================  ================  =================
+sample_ram_0 to 3  23.20% each       19.28% each       2.33 mW each
+chan_ram_0         3.81%             2.96%             2.91 mW
+chan_ram_1         0%                0.99%             3.03 mW
+chan_ram_2         0%                0.49%             3.03 mW
+chan_ram_3         0%                0%                3.03 mW
+resid_ram          3.81%             2.96%             2.91 mW
+All nine                                               24.23 mW
+=================  ================  ================  =================
+
+The grade draws 91.02 mW on the workload at sign-off, so the SRAM gates alone bring it
+to 66.79 mW. The goals of release 1.3 on the workload are at most 81.9 mW (10% below
+the grade) and at most 67.8 mW (66.79 mW with a margin of 1 mW), so that one gate that
+saves nothing fails the second goal. The unit gates of section 11.2 come on top. On
+the idle-heavy case (``gaps``) the power must lie at least 20% below the grade's on
+the same case, 87.22 mW at sign-off. Every power figure rests on the SRAMs'
+typical-only Liberty view and the 4 mW estimate of each SRAM (section 7.4), so power
+and IR drop are estimates.
+
+11.4 Hold buffers and leakage
+-----------------------------
+
+The grade's hold buffers draw 0.21 mW on the workload (3,436 from the tree stage's
+repair and 148 from the repair on the routed database), 0.23% of its power, so they
+stay: no cheaper fix could save more than that. The unit gates add hold buffers where a
+register on the ungated clock launches into a gated one, in the update unit and the
+estimate stream. No hold buffer drives an SRAM input in the grade or in release 1.3,
+since the SRAM clock pins are tapped early. Leakage is 1.47% of the grade's power at
+TT, of which the SRAMs' Liberty views give 1.16 mW and the standard cells 0.18 mW
+(0.19%). Only the standard cells' share can be changed by the flavour, and it is below
+1%, so SLVT is not swapped back to LVT.
+
+11.5 Drop-in outline and verification
+-------------------------------------
+
+Release 1.3 has the grade's die, macro places and orientations, pins with their
+places, shapes and layers, supply pins and bump feed points, made by the same scripts,
+and its LEF compares equal to the grade's. It designs in what the grade does (section
+10.4): at least 10 ps of hold at FF on every path, release 1.1's 182 spare cells in its
+13 groups and mix, read from release 1.1's own table, and the clk_axi mean within 30 ps
+of clk's.
+
+Continuous integration runs the lock, design and bench checks of every configuration,
+mutants and coverage on release 1.0's RTL and on release 1.3's, and the flow through
+placement of the three bases that are built afresh (release 1.0, the grade and release
+1.3), with the equivalence of their placed netlists, their early sign-off and their
+floorplan and scan targets. Release 1.1's ECO stages, release 1.2's metal-only stage,
+the routed views with their LEF comparisons and the other configurations' mutants and
+coverage run with the whole sign-off of each configuration. Since the placed netlist
+comes before the clock tree, the check that every macro clock pin is driven by its own
+gate runs at the tree stage and again on the routed database.

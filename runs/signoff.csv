@@ -41,6 +41,20 @@ yushan_est_1_2,setup_slack_ns,0.033245
 yushan_est_1_2,synth_cells,52574
 yushan_est_1_2,timed_endpoints,48566
 yushan_est_1_2,wire_length_um,633530
+yushan_est_1_3,bench_iteration_cycles,7783
+yushan_est_1_3,cell_area_um2,9345.93
+yushan_est_1_3,core_area_um2,63723.3
+yushan_est_1_3,die_area_um2,65941.8
+yushan_est_1_3,excepted_endpoints,8
+yushan_est_1_3,exceptions,10
+yushan_est_1_3,hold_slack_ns,0.012272
+yushan_est_1_3,max_delays_ns,7.66664
+yushan_est_1_3,period_ns,0.88888
+yushan_est_1_3,power_mw,62.8741
+yushan_est_1_3,setup_slack_ns,0.031198
+yushan_est_1_3,synth_cells,53558
+yushan_est_1_3,timed_endpoints,48630
+yushan_est_1_3,wire_length_um,643834
 yushan_est_eco,bench_iteration_cycles,7783
 yushan_est_eco,cell_area_um2,9146.3
 yushan_est_eco,core_area_um2,63723.3

@@ -10,27 +10,34 @@ MIMO detector. It is an ASAP7 hard macro at 1.0625 GHz, and in a second grade at
 AXI4-Lite. The specification is [doc/specification.rst](doc/specification.rst) and the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-Two implementations of release 1.2's function are handed to chip integration, as the
-following table gives. Both have the same die, pins and supply pins, so a parent takes
-either LEF without a change to its floorplan.
+Three implementations are handed to chip integration, as the following table gives.
+All have the same die, pins and supply pins, so a parent takes any of their LEFs
+without a change to its floorplan.
 
 | Implementation | Clock | Built as | ID read | Views |
 |---|---|---|---|---|
 | Release 1.2 | 1.0625 GHz | Metal-only change on release 1.1's routed database | 0x5945_1201 | [views/1_2/](views/1_2) |
 | 1.125 GHz grade (`yushan_est_1125`) | 1.125 GHz | New base from release 1.2's RTL | 0x5945_1211 | [views/1125/](views/1125) |
+| Release 1.3 (`yushan_est_1_3`) | 1.125 GHz | New base, the grade with gated SRAM and unit clocks | 0x5945_1311 | [views/1_3/](views/1_3) |
 
-Release 1.2 changes only the ID register's VERSION field (0x12), on three of release
-1.1's spare cells, with every cell, the fill, the supply wiring and the layers V7 to M9
-as in release 1.1. Release 1.1, an ECO on release 1.0's routed database, closes its
-clock gates after an abort and as soon as a lane's pipeline has drained, keeps at least
-10 ps of hold on the scan and sample inputs and holds 182 spare cells. The 1.125 GHz
-grade is synthesized, placed, clocked and routed afresh at 888.88 ps. It reads GRADE 1
-in bits 7 to 4 of the ID register, and it builds in what release 1.1 added by ECO: hold
-of at least 10 ps on every path and the 182 spare cells in release 1.1's groups and mix.
-Release 1.1's views are in [views/eco/](views/eco) and release 1.0's in
+A parent that clocks the block at 1.0625 GHz takes release 1.2. At 1.125 GHz it takes
+release 1.3, which has the grade's function, timing views' clocks and budgets and draws
+about a third less power. The grade stays for a parent that has already integrated it.
+
+Release 1.3 clocks each SRAM through a clock gate of its own that passes only the edges
+at which the SRAM is enabled, since the SRAM's Liberty view charges its clock-pin energy
+on every edge, and gives image compensation, the update unit and the estimate stream
+their own clock gates. Release 1.2 changes only the ID register's VERSION field (0x12),
+on three of release 1.1's spare cells, with every cell, the fill, the supply wiring and
+the layers V7 to M9 as in release 1.1. Release 1.1, an ECO on release 1.0's routed
+database, closes its clock gates after an abort and as soon as a lane's pipeline has
+drained, keeps at least 10 ps of hold on the scan and sample inputs and holds 182 spare
+cells. The 1.125 GHz grade is synthesized, placed, clocked and routed afresh at 888.88
+ps, reads GRADE 1 in bits 7 to 4 of the ID register, and builds in what release 1.1
+added by ECO. Release 1.1's views are in [views/eco/](views/eco) and release 1.0's in
 [views/](views). The integrator's notes are section 7 of
-[doc/interface.rst](doc/interface.rst), and the grade is section 10 of the
-specification.
+[doc/interface.rst](doc/interface.rst), the grade is section 10 of the specification
+and release 1.3 section 11.
 
 ![Routed layout of release 1.2, run 9](doc/images/layout.png)
 ![Routed layout of the 1.125 GHz grade, run 10](doc/images/layout_1125.png)
@@ -188,55 +195,61 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
-flow through placement, the equivalence check of the placed netlist against the RTL,
-the early sign-off of the placed layout, the floorplan and scan target check and the
-property proof of `make formal`. For release 1.1 it then runs the lock, design, bench,
-mutants and coverage checks on the patched copy, rebuilds release 1.0 to its routed
-database and checks its MD5, runs the four ECO stages, proves the ECO's netlist equal to
-the patched RTL and checks the ECO's floorplan and scan targets. For release 1.2 it runs
-the same bench checks on its patched copy, checks release 1.1's routed DEF against its
-MD5, runs the metal-only stage, proves release 1.2's netlist equal to its patched RTL,
-checks its floorplan and scan targets with the fill in place, and compares its supply
-wiring and rerouted nets with release 1.1's DEF. Beside that chain, in a make of its
-own, it runs the grade's lock, design, bench, mutants and coverage checks, its
-synthesis at 888.88 ps, its layout through placement, the equivalence of its placed
-netlist with its patched RTL, its early sign-off, its floorplan and scan targets, and
-its layout through routing and views for the comparison of its LEF with release 1.2's.
-It leaves out the sign-off of the routed layouts and their GDS, which `make release`
-runs. CI (`bash .ci/run`) passed from a clean clone of 2e871af with an empty HOME in
-35 min 12 s, while a whole sign-off of the grade ran at 8 threads on the same machine.
-A second CI run from a clean clone of af8c6b7 with nothing beside it had not ended after
-20 minutes (it was in release 1.1's stages), so CI is above its 20-minute aim.
+It runs four makes side by side, which hold the checks of the following table. The
+routed layouts, their sign-off and the checks on them run in `make signoff` and `make
+release`.
 
-`make release` rebuilds every result from a clean checkout and signs off releases 1.0,
-1.1 and 1.2 in turn, and the grade beside them, at the release bars (`--release`), each
-followed by the project's own checks on its database, and stops with a failure if any
-of them fails. `make signoff` does the same at the ordinary bars. `make release_base`
-rebuilds and signs off release 1.0 alone, `make release_1_1` release 1.1 with release
-1.0's database as its base, `make release_1_2` release 1.2 with both earlier databases
-as its bases, and `make release_1125` the grade alone. The own checks of release 1.1 are
-the `eco_*` targets of [tools/release_eco.mk](tools/release_eco.mk), those of release
-1.2 the `r12_*` targets of [tools/release_1_2.mk](tools/release_1_2.mk), and those of
-the grade the `grade_*` targets of [tools/grade_1125.mk](tools/grade_1125.mk), among
-them `grade_lef`, which compares the grade's LEF with release 1.2's and fails on any
-difference in size, pin shapes or layers. `make pictures` copies the layout pictures
-from the build into `doc/images`, and nothing else writes there.
+| Check | Release 1.0 | Release 1.1 | Release 1.2 | Grade | Release 1.3 |
+|---|---|---|---|---|---|
+| Sign-off's lock, design and bench checks | CI | CI | CI | CI | CI |
+| Sign-off's mutants and coverage | CI | sign-off | sign-off | sign-off | CI |
+| Synthesis and layout through placement | CI | sign-off | sign-off | CI | CI |
+| Equivalence of the placed netlist with the (patched) RTL | CI | | | CI | CI |
+| Early sign-off of the placed layout | CI | | | CI | CI |
+| Floorplan and scan targets at placement | CI | sign-off | sign-off | CI | CI |
+| Property proof of the update unit (`make formal`) | CI | | | | |
+| ECO stages, metal-only stage, with base MD5s | | sign-off | sign-off | | |
+| Routed layout, GDS, views, LEF comparison | sign-off | sign-off | sign-off | sign-off | sign-off |
+| Whole sign-off and the own checks on the routed database | sign-off | sign-off | sign-off | sign-off | sign-off |
 
-`make views`, `make eco_views`, `make r12_views` and `make grade_views` write each
+CI (`bash .ci/run`) passed from a clean clone of 7c398ca with an empty HOME in 15 min
+58 s, with nothing beside it but one single-threaded gate-level simulation.
+
+`make release` rebuilds every result from a clean checkout in one make: it builds
+release 1.0, the grade and release 1.3 side by side, release 1.1 on release 1.0's
+routed database and release 1.2 on release 1.1's, and signs each configuration off at
+the release bars (`--release`) as soon as its database exists, with no more than two
+sign-offs side by side (`tools/signoff_slot.sh`), each followed by the project's own
+checks on its database. It fails if any of them fails. `make signoff` does the same at
+the ordinary bars. `make release_base`, `make release_1_1`, `make release_1_2`, `make
+release_1125` and `make release_1_3` rebuild and sign off one configuration with the
+bases it needs. The own checks of release 1.1 are the `eco_*` targets of
+[tools/release_eco.mk](tools/release_eco.mk), those of release 1.2 the `r12_*` targets
+of [tools/release_1_2.mk](tools/release_1_2.mk), those of the grade the `grade_*`
+targets of [tools/grade_1125.mk](tools/grade_1125.mk) and those of release 1.3 the
+`r13_*` targets of [tools/release_1_3.mk](tools/release_1_3.mk), among them
+`r13_sram_gates`, which fails when a macro clock pin of the routed database is not
+driven by its own gate, `r13_lef`, which compares release 1.3's LEF with the grade's,
+and `r13_duty`, which gives each SRAM's enabled cycles on the workload and the
+idle-heavy case. `make pictures` copies the layout pictures from the build into
+`doc/images`, and nothing else writes there.
+
+`make views`, `make eco_views`, `make r12_views`, `make grade_views` and `make r13_views` write each
 implementation's hand-off views under its build folder, beside the GDS, netlist and
-SPEF in `final/`. `make copy_views`, `make eco_copy_views`, `make r12_copy_views` and
-`make grade_copy_views` renew `views/`, `views/eco/`, `views/1_2/` and `views/1125/`,
+SPEF in `final/`. `make copy_views`, `make eco_copy_views`, `make r12_copy_views`,
+`make grade_copy_views` and `make r13_copy_views` renew `views/`, `views/eco/`,
+`views/1_2/`, `views/1125/` and `views/1_3/`,
 which sign-off's rebuilt check holds equal to them. The `read_views` targets read the
 committed views back as a parent would. `make hold_tables` gives hold by start point
 for the three releases and the read-data timing of releases 1.1 and 1.2. `make record`
-renews `runs/signoff.csv` for all four configurations and `make record_1125` for the
-grade alone. `build/` may be a link to a folder elsewhere and is never committed.
+renews `runs/signoff.csv` for all five configurations, and `make record_1125` and `make
+record_1_3` for the grade and release 1.3 alone. `build/` may be a link to a folder elsewhere and is never committed.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools listed with
 their versions in [tools/README.rst](tools/README.rst), OpenROAD (pictures), KLayout
-(GDS merge), SymbiYosys with ABC (`make formal`), GNU patch, Verilator and Python 3. The
+(GDS merge), SymbiYosys with ABC (`make formal`), GNU patch, flock (util-linux),
+Verilator and Python 3. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. The block is one flat level,
 so flat timing across a hierarchy does not apply.
 
@@ -245,14 +258,14 @@ so flat timing across a hierarchy does not apply.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
-| eco/ | Releases 1.1 and 1.2 and the grade: RTL and bench patches, design files, base MD5s |
-| tb/ | Top-level testbench, the SRAM simulation model and the property proof |
+| eco/ | Releases 1.1, 1.2 and 1.3 and the grade: RTL and bench patches, design files, base MD5s |
+| tb/ | Top-level testbench, the SRAM simulation models (release 1.3's turns read data unknown a period after each read) and the property proof |
 | model/ | Bit-exact reference model, table and case generators, model self-checks |
-| tests/ | Generated testbench cases, the scan shift test and the planted faults |
+| tests/ | Generated testbench cases, the scan shift test, the SRAM duty counter and the planted faults |
 | constraints/ | Timing constraints by mode (`func`, `shift`), the grade's in constraints/1125 |
 | flow/ | Floorplan, power grid, scan, placement, clock tree, routing, ECO and metal-only stages and the project's own checks |
 | tools/ | Tool-specific make includes, synthesis script and notes |
-| signoff/ | Sign-off configurations of the three releases and the grade, locked limits, modes, bump feed points, faults and open items |
-| views/ | Hand-off views of release 1.0, of release 1.1 in views/eco, of release 1.2 in views/1_2 and of the grade in views/1125 |
+| signoff/ | Sign-off configurations of the four releases and the grade, locked limits, modes, SRAM models, bump feed points, faults and open items |
+| views/ | Hand-off views of release 1.0, of release 1.1 in views/eco, of release 1.2 in views/1_2, of the grade in views/1125 and of release 1.3 in views/1_3 |
 | doc/ | Specification, interface and design review |
 | runs/ | Run table and run records |
