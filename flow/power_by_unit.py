@@ -302,6 +302,7 @@ def main():
     parser.add_argument("--macro-estimate-mw", type=float, default=4.0)
     parser.add_argument("--signoff-mw", type=float, default=None)
     parser.add_argument("--min-annotated", type=float, default=0.95)
+    parser.add_argument("--period-ns", type=float, default=0.88888, help="clk period of the bench run")
     args = parser.parse_args()
 
     tables = args.tables
@@ -484,20 +485,24 @@ def main():
     # ------------------------------------------------------------------------
 
     # The duty is the share of the run with ce high. ce is registered, so
-    # that is the share of cycles in which the SRAM is enabled. A gate
-    # opened by ce would leave the clock pin that share of its power.
-    header = ["sram", "ce_duty", "ce_high_cycles", "clock_pin_mw", "gated_by_ce_mw", "saving_mw",
-              "liberty_total_mw"]
-    period_ns = 2e9 / max(float(row["clk_density"]) for row in macros)
+    # that is the share of cycles in which the SRAM is enabled. An ungated
+    # clock pin takes an edge's energy twice a period, and a pin gated by ce
+    # that power times the duty.
+    header = ["sram", "ce_duty", "ce_high_cycles", "clock_pin_mw", "ungated_mw", "gated_by_ce_mw",
+              "saving_mw", "liberty_total_mw"]
+    period_ns = args.period_ns
+    ungated_w = 2 * edge_energy / (period_ns * 1e-9)
     rows = []
     for row in sorted(macros, key=lambda r: r["instance"]):
         duty = row["duty"]
         cell = macro_cells[row["instance"].replace("\\", "")]
         rows.append([row["instance"].replace("\\", "").replace(".u_macro", ""), f"{duty:.4f}",
-                     round(float(row["ce_high_ns"]) / period_ns), mw(row["clock_w"]),
-                     mw(row["clock_w"] * duty), mw(row["clock_w"] * (1 - duty)), mw(cell.power[3])])
-    saving = sum(row["clock_w"] * (1 - row["duty"]) for row in macros)
-    rows.append(["all", "", "", mw(clock_pins), mw(clock_pins - saving), mw(saving), mw(sram[3])])
+                     round(float(row["ce_high_ns"]) / period_ns), mw(row["clock_w"]), mw(ungated_w),
+                     mw(ungated_w * duty), mw(ungated_w * (1 - duty)), mw(cell.power[3])])
+    gated = sum(ungated_w * row["duty"] for row in macros)
+    saving = clock_pins - gated
+    rows.append(["all", "", "", mw(clock_pins), mw(ungated_w * len(macros)), mw(gated),
+                 mw(ungated_w * len(macros) - gated), mw(sram[3])])
     print_table(f"SRAM duty and clock-pin power, {args.case} "
                 f"({edge_energy * 1e12:.3f} pJ an edge; mW)", header, rows, os.path.join(tables, "srams.tsv"))
 
@@ -514,7 +519,7 @@ def main():
         rows.append(["sign-off figure on the workload", f"{args.signoff_mw:.3f}"])
         rows.append(["difference to sign-off", f"{total * MW - args.signoff_mw:+.3f}"])
         rows.append(["difference to sign-off (%)", f"{100 * (total * MW - args.signoff_mw) / args.signoff_mw:+.2f}"])
-    rows.append(["expected with SRAM gates by ce (less the saving)", mw(total - saving)])
+    rows.append(["expected with every SRAM clock gated by ce", mw(total - saving)])
     print_table(f"Total, {args.case}", header, rows, os.path.join(tables, "total.tsv"))
     print("\nPOWER BY UNIT DONE")
 
