@@ -97,7 +97,7 @@ $(PU_CASE)/summary.txt: $(PU_CASE)/activity.saif $(PU_OUT)/stamps/power.md5
 	  $(LAYPNR) -threads $(PU_THREADS) -exit flow/power_by_unit.tcl > $(PU_CASE)/power.log 2>&1 \
 	  || { grep -v STA-1212 $(PU_CASE)/power.log | tail -20; exit 1; }
 	grep -q '^POWER TABLES WRITTEN' $(PU_CASE)/power.log
-	python3 flow/power_by_unit.py --tables $(PU_CASE)/tables --case $(PU_TEST) \
+	python3 flow/power_by_unit.py --tables $(PU_CASE)/tables --case $(PU_TEST) --period-ns $(PU_PERIOD) \
 	  --min-annotated $(PU_MIN_ANNOTATED) $(if $(PU_SIGNOFF_MW),--signoff-mw $(PU_SIGNOFF_MW)) \
 	  > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
