@@ -156,12 +156,13 @@ release_1125:
 release_1_3:
 	$(MAKE) signoff_1_3 SIGNOFF_FLAGS=--release
 
-# The README's layout pictures of release 1.2 and the grade, renewed only here from the last
+# The README's layout pictures of release 1.2, the grade and release 1.3, renewed only here from the last
 # build. The congestion picture stays run 6's, whose routed DEF release 1.0
 # still has, and make congestion_image IMAGE_LABEL=... renews it under build/.
 pictures:
 	cp $(R12_BUILD)/reports/layout.png doc/images/layout.png
 	cp $(G_BUILD)/reports/layout.png doc/images/layout_1125.png
+	cp $(R13_BUILD)/reports/layout.png doc/images/layout_1_3.png
 
 # The update unit's first-pass register read inverted changes no output
 formal:

@@ -404,3 +404,81 @@ is given in the following table in the same form as section 1.
      - The release run of the grade has the locked files beside the clone from its
        start.
      - Run 10.
+
+5. Release 1.3
+==============
+
+Release 1.3 is the low-power revision of the 1.125 GHz grade. Its plan was read before
+the work, and the findings of that reading are P1 to P5. P6 to P8 were found in the
+grade's records and in the work. Each is given in the following table in the same form
+as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The bench's SRAM model turns read data unknown on every edge without a read. A
+       gated SRAM sees no such edge and holds its data, so a reader that uses read
+       data a cycle late would pass release 1.3's bench and fail the grade's.
+     - Serious
+     - Release 1.3's model (``tb/fakeram7_256x256_timed.sv``) also turns read data
+       unknown 1.25 periods after each read unless another read came. The bench,
+       gate-level and mutant runs of release 1.3 use it.
+     - Fault ``r13_est_read_late`` (one more tag stage in the estimate stream: the
+       bench fails). Run alone with one read at a time, the same fault passes with the
+       old model on gated SRAMs and fails with the timed one.
+   * - P2
+     - The clock tree stage took every macro clock pin off the clock net and hung it on
+       a tap buffer, so the gate would have driven nothing. As a plain gate sink the
+       macro pin would land about 75 ps late.
+     - Serious
+     - The stage taps each SRAM gate's clock pin instead, keeps the macro on the gate,
+       places the gate beside the macro's clock pin, sizes it (the x2 gate took 68 ps
+       into the macro pin), and stops when a macro clock pin has no gate of its own.
+     - Faults ``r13_gate_bypassed_placed`` (the tree stage stops) and
+       ``r13_gate_bypassed_routed`` (``make r13_sram_gates`` fails).
+   * - P3
+     - Three whole sign-offs side by side would take about 45 GB of 48 GB and
+       oversubscribe 15 cores.
+     - Serious
+     - ``make signoff`` and ``make release`` hold at most two sign-offs at a time
+       (``tools/signoff_slot.sh``).
+     - Run 11, the release run.
+   * - P4
+     - The SRAM's 28.65 mW in the grade hold 1.16 mW of leakage and about 0.25 mW of
+       input-pin energy, so not all of it can be saved.
+     - Minor
+     - The saving is derived from 3.03 mW of clock-pin power per SRAM alone.
+     - Specification section 11.3.
+   * - P5
+     - The channel and residual SRAMs alone save more than a 10% goal needs, so four
+       failed sample-SRAM gates would pass.
+     - Minor
+     - A second goal of 67.8 mW from the measured duties, and a check of each SRAM's
+       clock-pin power against its expected figure.
+     - Fault ``r13_power_ungated`` (the grade's tables fail on all nine SRAMs).
+   * - P6
+     - The grade's spare check compared its groups with a copy of release 1.1's mix.
+     - Minor
+     - The grade and release 1.3 read release 1.1's own table from its spare stage.
+     - The grade's DEF rebuilt with its MD5.
+   * - P7
+     - The unit gates move registers behind a gate while the registers that launch into
+       them stay on the ungated clock, which arrives earlier.
+     - Minor
+     - Hold repair adds buffers there (865 more than the grade in all, in the update
+       unit and the estimate stream). They draw 0.25 mW in all.
+     - Run 11, section 3.
+   * - P8
+     - The power tables' SRAM columns took the period from the fastest macro clock,
+       which is wrong once every macro clock is gated.
+     - Minor
+     - The period is the bench's, and the ungated and gated clock-pin power are
+       separate columns.
+     - Run 11, section 2.

@@ -475,3 +475,25 @@ reader1     ``u_sample_reader``             101.98  113.21
 ingest0     ``u_sample_ingest``             26.84   130.06
 stream0     ``u_est_stream``                253.54  124.51
 ==========  ==============================  ======  ======
+
+7.11 Release 1.3
+----------------
+
+Release 1.3 takes the grade's or release 1.2's place in a parent without a change to
+the floorplan. Its LEF has the grade's size and the same 536 PIN sections, shapes and
+layers, with its own obstructions, and its supply pins and bump feed points are those
+of section 7.3. Its views are in ``views/1_3``. The parent times it with its own
+Liberty views and SDC, whose clocks and port budgets are the grade's (section 7.10).
+The ID register reads 0x5945_1311 (section 5.3).
+
+Each SRAM's clock runs only in the cycles in which the SRAM is enabled, and image
+compensation, the update unit and the estimate stream stop their clocks while idle,
+so the block draws about a third less power than the grade on the workload at
+sign-off (62.9 mW against 91.0 mW, run 11). In the scan modes ``test_mode`` opens
+every gate, as in the earlier releases, and the eight scan chains are stitched as the
+grade's. The power and IR-drop figures are estimates, since they rest on
+the SRAMs' typical-only Liberty view and the 4 mW estimate of each SRAM.
+
+Release 1.3 holds release 1.1's 182 spares in the same 13 groups and mix, created at
+placement where each unit's registers are densest. Their places are given in
+``build/yushan_est_1_3/reports/6_spares.tsv`` of a build.
