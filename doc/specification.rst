@@ -877,13 +877,17 @@ and IR drop are estimates.
 
 The grade's hold buffers draw 0.21 mW on the workload (3,436 from the tree stage's
 repair and 148 from the repair on the routed database), 0.23% of its power, so they
-stay: no cheaper fix could save more than that. The unit gates add hold buffers where a
-register on the ungated clock launches into a gated one, in the update unit and the
-estimate stream. No hold buffer drives an SRAM input in the grade or in release 1.3,
-since the SRAM clock pins are tapped early. Leakage is 1.47% of the grade's power at
-TT, of which the SRAMs' Liberty views give 1.16 mW and the standard cells 0.18 mW
-(0.19%). Only the standard cells' share can be changed by the flavour, and it is below
-1%, so SLVT is not swapped back to LVT.
+stay, since no cheaper fix could save more than that. The unit gates add hold buffers
+where a register on the ungated clock launches into a gated one, above all in the update
+unit and the estimate stream, and release 1.3 has 4,449 that draw 0.25 mW (0.39%). No
+hold buffer drives an SRAM input in the grade or in release 1.3, since the SRAM clock
+pins are tapped early.
+
+Leakage at TT is 1.35 mW in both, 1.47% of the grade's power and 2.14% of release
+1.3's. The SRAMs' Liberty views give 1.16 mW of it, which no flavour changes. The
+standard cells leak 0.19 mW in release 1.3, and its 11,264 SLVT cells 0.13 mW of that
+(0.20% of the total), so swapping them to LVT could save at most about 0.1 mW and would
+take setup slack from the paths they serve. SLVT is therefore not swapped back.
 
 11.5 Drop-in outline and verification
 -------------------------------------
