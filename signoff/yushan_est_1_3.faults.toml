@@ -77,10 +77,11 @@ needs   = ["build/yushan_est_1_3/src/applied"]
 # Power
 # ----------------------------------------------------------------------------
 
-# The grade's own tables given as release 1.3's: no SRAM clock is gated and
-# the idle-heavy power is the grade's
+# Release 1.3's tables with the grade's SRAM table in place of its own: no
+# SRAM clock is gated. The check passes on release 1.3's own tables, which
+# sign-off runs first.
 [[fault]]
 name    = "r13_power_ungated"
-build   = "test -s tests/faults/power_grade/gaps/tables/total.tsv"
-command = "python3 flow/power_check.py --release-workload tests/faults/power_grade/workload --release-gaps tests/faults/power_grade/gaps --grade-gaps tests/faults/power_grade/gaps"
+build   = "cp tests/faults/power_grade/workload/tables/srams.tsv tests/faults/power_1_3/workload/tables/srams.tsv"
+command = "python3 flow/power_check.py --release-workload tests/faults/power_1_3/workload --release-gaps tests/faults/power_1_3/gaps --grade-gaps tests/faults/power_grade/gaps"
 says    = "POWER CHECK FAIL"
