@@ -125,6 +125,16 @@ detailed router's violation count.
      - 0
      - 61,503 cells, 53.5%
      - `10_grade_1125.rst`_
+   * - 11
+     - 44e9f18 (release 1.3), gated SRAM and unit clocks
+     - Clean rebuild, five configurations, SIGNOFF PASS at the release bars (release 1.3 after its fault was mended, 302c0ed)
+     - +31.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 62,638 cells, 53.4%
+     - `11_release_1_3.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -136,3 +146,4 @@ detailed router's violation count.
 .. _08_release_1_1.rst: 08_release_1_1.rst
 .. _09_release_1_2.rst: 09_release_1_2.rst
 .. _10_grade_1125.rst: 10_grade_1125.rst
+.. _11_release_1_3.rst: 11_release_1_3.rst

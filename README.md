@@ -41,54 +41,86 @@ and release 1.3 section 11.
 
 ![Routed layout of release 1.2, run 9](doc/images/layout.png)
 ![Routed layout of the 1.125 GHz grade, run 10](doc/images/layout_1125.png)
+![Routed layout of release 1.3, run 11](doc/images/layout_1_3.png)
 
 ## Targets and results
 
 The figures of release 1.2 come from run 9 ([runs/09_release_1_2.rst](runs/09_release_1_2.rst)),
-a clean checkout of commit 430a52b rebuilt by `make release`. Those of the 1.125 GHz
-grade come from run 10 ([runs/10_grade_1125.rst](runs/10_grade_1125.rst)), whose
-release run rebuilt commit 9305203 from a clean checkout, and the grade's sign-off
-there equals that of the working build which wrote its rows of `runs/signoff.csv`. The
-figures that the project's own scripts give are marked (own).
+a clean checkout of commit 430a52b rebuilt by `make release`, and those of the 1.125
+GHz grade from run 10 ([runs/10_grade_1125.rst](runs/10_grade_1125.rst)), commit
+9305203. Those of release 1.3 come from run 11 ([runs/11_release_1_3.rst](runs/11_release_1_3.rst)),
+whose release run rebuilt commit 44e9f18 from a clean checkout. The figures that the
+project's own scripts give are marked (own). Every power and IR-drop figure is an
+estimate, since it rests on the SRAMs' typical-only Liberty view and the 4 mW estimate
+of each SRAM.
 
-| Target | Limit (release 1.2 / grade) | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) |
-|---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C | 941.17 / 888.88 ps | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) |
-| Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) |
-| Shift mode, 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps | setup +2,308.0 ps, hold +12.3 ps |
-| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps | 228.5 / 214.6 ps |
-| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps | 31.3 / 9.9 ps |
-| clk_axi mean against clk mean (own) | within 30 ps | +4.3 ps | +0.5 ps |
-| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) | 15.4% (9,480 of 61,503) |
-| Outline | at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2) | the same die |
-| Pins and supply pins against release 1.2 (own) | equal | | 536 PIN sections equal |
-| Routing layers (own) | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M4 to M7, supply pins on M9 | the same |
-| Power on the workload | | 87.6 mW, 63.1 mW of it the SRAMs | 91.0 mW, 64.6 mW of it the SRAMs |
-| Static IR drop, bump model | at most 2% per rail | 1.25% (8.7 mV) | 1.28% (9.0 mV) |
-| Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL | the same RTL |
-| Per-stage slack (own) | every stage positive | setup +33.1 ps (edge 13), hold +13.8 ps (edge 2) | setup +42.6 ps (edge 7), hold +14.6 ps (edges 1 and 4) |
-| Pipeline register fanout after placement (own) | at most 32 loads | 27 | 24 |
-| Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 | 7,783 |
-| Cells at synthesis | about 50,000 | 52,574 (layout keeps release 1.1's 52,802) | 53,868 |
-| Spare cells | release 1.1's 182 in 13 groups | 179 left, 3 used | 182 in 13 groups, at placement |
-| ID register | tells implementations apart | 0x5945_1201 | 0x5945_1211 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars |
+| Target | Limit (release 1.2 / grade, release 1.3) | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) |
+|---|---|---|---|---|
+| Clock `clk` at SS, 0.63 V, 100 C | 941.17 / 888.88 ps | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) | setup +31.2 ps (TT +177.3, FF +235.1) |
+| Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) | +12.3 ps (SS +29.1, TT +18.9) |
+| Shift mode, 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps | setup +2,308.0 ps, hold +12.3 ps | setup +2,319.8 ps, hold +12.3 ps |
+| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps | 228.5 / 214.6 ps | 241.4 / 220.7 ps |
+| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps | 31.3 / 9.9 ps | 32.2 / 16.3 ps |
+| clk_axi mean against clk mean (own) | within 30 ps | +4.3 ps | +0.5 ps | -10.8 ps |
+| SRAM clock pins against the clk mean (own) | about 50 ps ahead | | 49 to 57 ps ahead | 56 to 67 ps ahead, each on its own gate |
+| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) | 15.4% (9,480 of 61,503) | 18.0% (11,264 of 62,638) |
+| Outline | at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2) | the same die | the same die |
+| Pins and supply pins (own) | equal | | 536 PIN sections equal to release 1.2's | 536 PIN sections equal to the grade's |
+| Routing layers (own) | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M4 to M7, supply pins on M9 | the same | the same |
+| Power on the workload | release 1.3: at most 81.9 and 67.8 mW | 87.6 mW, 63.1 mW of it the SRAMs | 91.0 mW, 64.6 mW of it the SRAMs | 62.9 mW, 40.5 mW of it the SRAMs |
+| Power on the idle-heavy case (`gaps`, own) | release 1.3: 20% below the grade | | 87.2 mW | 58.7 mW (32.7% below) |
+| Static IR drop, bump model | at most 2% per rail | 1.25% (8.7 mV) | 1.28% (9.0 mV) | 0.88% (6.2 mV) |
+| Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL | the same RTL | asserted, with the unit gates |
+| Per-stage slack (own) | every stage positive | setup +33.1 ps (edge 13), hold +13.8 ps (edge 2) | setup +42.6 ps (edge 7), hold +14.6 ps (edges 1 and 4) | setup +26.5 ps (edge 7), hold +13.4 ps (edge 7) |
+| Pipeline register fanout after placement (own) | at most 32 loads | 27 | 24 | 28 |
+| Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 | 7,783 | 7,783 |
+| Cells at synthesis | about 50,000 | 52,574 (layout keeps release 1.1's 52,802) | 53,868 | 53,558 |
+| Spare cells | release 1.1's 182 in 13 groups | 179 left, 3 used | 182 in 13 groups, at placement | 182 in 13 groups, at placement |
+| ID register | tells implementations apart | 0x5945_1201 | 0x5945_1211 | 0x5945_1311 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars |
 
 Each SRAM counts its Liberty view's clock-pin energy and leakage (about 3.0 mW at
-1.0625 GHz and 3.2 mW at 1.125 GHz) plus the 4 mW estimate of the specification, so
-the power and IR-drop figures lie above what 4 mW per SRAM alone would give.
+1.0625 GHz and 3.2 mW at 1.125 GHz, ungated) plus the 4 mW estimate of the
+specification, so the power and IR-drop figures lie above what 4 mW per SRAM alone
+would give. Release 1.3's gated SRAM clocks take 3.04 mW in all on the workload where
+the grade's take 27.24 mW.
 
 ## Status
 
-The 1.125 GHz grade is commit 9305203. Its release run (run 10) rebuilt releases
-1.0, 1.1 and 1.2 byte for byte and the grade from clean checkouts with the locked files
-beside them, and ended in SIGNOFF PASS at the release bars for all four configurations, with every own
-check passing. `make release` signed off releases 1.0 and 1.1
-and the grade, and release 1.2 was signed off by `make release_1_2` in a second clone
-of the same commit beside it, to fit the session's time. The commits after 9305203 give
-that target its missing rule, and add the run record, the README and notes. Release 1.2 is commit 430a52b (run 9), release 1.1
+Release 1.3 is commit 44e9f18, with the fault mended in 302c0ed. Its release run (run 11) rebuilt all five
+configurations from one clean checkout with the locked files beside it, in one `make
+release`: releases 1.0, 1.1 and 1.2 and the grade with run 7's, run 8's, run 9's and
+run 10's DEF MD5s, and release 1.3. Releases 1.0, 1.1 and 1.2 and the grade ended in SIGNOFF PASS at the release bars,
+lock passing. Release 1.3's sign-off in that make failed on one fault whose command
+failed without the fault too; commit 302c0ed mends the fault alone, and `make
+release_1_3` in the same clone then signed release 1.3 off (SIGNOFF PASS at the release
+bars, 31 passed, every own check passing) on the same database. The `make release`
+itself therefore ends with a failure for release 1.3's first sign-off. The commits after 44e9f18 change
+no build input: they correct the power tables' SRAM columns (the checks' inputs are
+unchanged), and add the layout picture, the run record, the README and notes. The
+grade is commit 9305203 (run 10), release 1.2 is commit 430a52b (run 9), release 1.1
 is commit fdc9187 (run 8) and release 1.0 is commit ed87cb3 (run 7). Releases are named
 by commit. `signoff/pending` holds no rows, and there is no `tb/pending`.
+
+Release 1.3 is built like the grade from release 1.2's RTL with the grade's patch and
+one more (`eco/release_1_3.patch`), at the grade's constraints, in
+`build/yushan_est_1_3`, with the grade's floorplan, grid, pin, scan and spare scripts
+and its own settings (`flow/release_1_3.tcl`). The SRAM gates and unit gates are in the
+RTL, and the clock tree stage hangs each SRAM gate on the ungated tree about 50 ps
+ahead of the register mean (`flow/sram_gates.tcl`). Its sign-off configuration
+`signoff/yushan_est_1_3.toml` includes the grade's locked limits, constraints and
+modes, names release 1.3's SRAM model, and adds the goals of at most 81.9 mW and at
+most 67.8 mW on the workload. The power tables (`make power_units`, `make r13_power`)
+give power by group and by unit from a gate-level run of the bench, and the power check
+holds release 1.3 to 20% below the grade on the idle-heavy case and each SRAM's clock
+pin to its enabled share.
+
+Closed with release 1.3: about 31% less power than the grade on the workload (62.9
+against 91.0 mW at sign-off) and 33% less on the idle-heavy case (own), with the same
+function, clocks, die and pins; a bench model that keeps a late use of read data
+visible behind a gated SRAM; the grade's and release 1.3's spare checks reading release
+1.1's own table; CI back under its 20-minute aim; and one release run over all five
+configurations with at most two sign-offs side by side.
 
 The grade is built by release 1.0's scripts from release 1.2's RTL with one more patch
 (`eco/grade_1125.patch`, the GRADE field), at the grade's own constraints in
@@ -174,17 +206,26 @@ Known limits, each written down where it applies:
   and 23, though the function is right. Release 1.1's patch mends it.
 - The layout depends on the thread count. The committed views come from 8-thread
   builds, the default.
-- The grade's spare-cell check at placement compares the groups with the mix that
-  `flow/grade_1125.tcl` gives, not with release 1.1's own table, which stays in
-  `flow/eco_spares.tcl`. Both hold the same values today.
 - The grade's early sign-off judges the placed layout's constraints, taps and
   structure, not its slack. The placed timing of the run record is the layout tool's
   report with the scan flip-flops, clock gates, derates and uncertainty in and ideal
   clocks.
 - The grade's hold repair adds 151 buffers (138 behind the scan and sample inputs),
   which switch with every sample beat, as in release 1.1.
-- CI took 35 min 12 s beside a whole sign-off of the grade, and over 20 minutes alone,
-  above its 20-minute aim.
+- CI's 15 min 58 s was measured with one single-threaded gate-level simulation beside
+  it, not on an idle machine.
+- Release 1.3's SRAM duty and power come from the bench's workload and idle-heavy
+  cases with one lane, in which three channel SRAMs are never enabled. A parent that
+  runs more users sees more SRAM and lane power.
+- Release 1.3's unit gates clock image compensation 23 ps after the lanes, which takes
+  setup from the lane's input paths (+31.2 ps at SS against the grade's +50.3 ps), and
+  the unit gates add 865 hold buffers (0.25 mW in all with the others).
+- Release 1.3's early sign-off and CI's placed netlist come before the clock tree, so
+  the SRAM gates' placement and taps are checked at the tree stage and on the routed
+  database, not in CI.
+- The power tables' gate-level runs take about 35 minutes a case, with the kit's RVT
+  models for every flavour and no glitch power. Transitions through an unknown value
+  (SRAM read data between reads) are not counted.
 - The clock tree builder hangs the divider about halfway down the tree rather than at
   the root. The image estimate holds only under the input conditions of specification
   section 3.9.
