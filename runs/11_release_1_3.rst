@@ -270,9 +270,10 @@ SIGNOFF PASS at the release bars::
 Release 1.3's figures equal those of the working build (62.87 mW, setup +31.2 ps, hold
 +12.3 ps, IR drop 0.883%), and its own checks passed in the clone, the power check
 among them (gaps 58.67 mW against 87.20 mW). The lock item of release 1.3 has two
-items, since no locked limits file bears its name; it includes the grade's. Release
-1.2's own checks were still running when this record was written, and the ``make
-release`` of the clone ends with a failure for release 1.3's first sign-off. The clone
+items, since no locked limits file bears its name; it includes the grade's. Release 1.2's own checks passed, and the ``make release`` of the clone exited 0 at about
+10:25. That exit status does not stand for release 1.3's first sign-off: ``make
+release_1_3`` in the same clone removed its failure mark
+(``build/yushan_est_1_3/signoff.failed``) before the first make tested it. The clone
 holds no change to its checkout.
 
 7. Not done or not checked
@@ -280,7 +281,7 @@ holds no change to its checkout.
 
 - The release run is not one ``make release`` that ended in success: release 1.3 was
   signed off a second time by ``make release_1_3`` in the same clone after the fault
-  was mended, and release 1.2's own checks had not ended when the run was recorded.
+  was mended, and the first make's exit 0 hides release 1.3's first failure.
 - CI's 15 min 58 s (commit 7c398ca) was measured with one single-threaded gate-level
   simulation beside it, not on an idle machine, and CI was not timed again at the last
   commit.

@@ -94,8 +94,7 @@ run 10's DEF MD5s, and release 1.3. Releases 1.0, 1.1 and 1.2 and the grade ende
 lock passing. Release 1.3's sign-off in that make failed on one fault whose command
 failed without the fault too; commit 302c0ed mends the fault alone, and `make
 release_1_3` in the same clone then signed release 1.3 off (SIGNOFF PASS at the release
-bars, 31 passed, every own check passing) on the same database. The `make release`
-itself therefore ends with a failure for release 1.3's first sign-off. The commits after 44e9f18 change
+bars, 31 passed, every own check passing) on the same database. Release 1.2's own checks passed. The `make release` exited 0, but only because `make release_1_3`, run beside it in the same clone, removed the failure mark of release 1.3's first sign-off before the first make tested it, so that exit status does not stand for the first sign-off. The commits after 44e9f18 change
 no build input: they correct the power tables' SRAM columns (the checks' inputs are
 unchanged), and add the layout picture, the run record, the README and notes. The
 grade is commit 9305203 (run 10), release 1.2 is commit 430a52b (run 9), release 1.1
