@@ -164,12 +164,13 @@ Implementation  VERSION  GRADE  ID read
 1.2             0x12     0      0x5945_1201
 1.125 GHz       0x12     1      0x5945_1211
 1.3             0x13     1      0x5945_1311
+1.4             0x14     1      0x5945_1411
 ==============  =======  =====  ===========
 
 The ID values are those of this block's single lane (NUM_LANES = 1). Releases 1.0 and 1.1
 read alike, so software and production test can tell release 1.2 and the 1.125 GHz
 grade from them but not the two from each other. The grade has release 1.2's function,
-and release 1.3 has the grade's function and clocks.
+and releases 1.3 and 1.4 have the grade's function and clocks.
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
@@ -248,7 +249,7 @@ the third, so the clk_axi reset ends two clk_axi cycles after the divider starts
 
 The block is a hard macro with one clock input, two supplies and eight scan chains.
 This section gives what the parent needs to place, power, clock, reset, test and time
-it. The figures come from the release run named in the README.
+it. The figures come from the release runs that section 1 of the release notes lists.
 
 7.1 Outline and pins
 --------------------
@@ -497,3 +498,19 @@ the SRAMs' typical-only Liberty view and the 4 mW estimate of each SRAM.
 Release 1.3 holds release 1.1's 182 spares in the same 13 groups and mix, created at
 placement where each unit's registers are densest. Their places are given in
 ``build/yushan_est_1_3/reports/6_spares.tsv`` of a build.
+
+7.12 Release 1.4
+----------------
+
+Release 1.4 takes release 1.3's, the grade's or release 1.2's place in a parent
+without a change to the floorplan. Its LEF has release 1.3's size and the same 536 PIN
+sections, shapes and layers, with its own obstructions, and its supply pins and bump
+feed points are those of section 7.3. Its views are in ``views/1_4``. The parent times
+it with its own Liberty views and SDC, whose clocks and port budgets are the grade's
+(section 7.10). The ID register reads 0x5945_1411 (section 5.3).
+
+Release 1.4 has release 1.3's RTL, clock gates and function. Each unit gate is clocked
+through a tap of its own, so that the registers behind it arrive with the ungated
+registers, and each SRAM's clock pin leads the registers that drive its inputs. The
+spare cells are release 1.3's (section 7.11). Their places are given in
+``build/yushan_est_1_4/reports/6_spares.tsv`` of a build.
