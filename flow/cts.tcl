@@ -197,6 +197,17 @@ foreach net [$block getNets] {
 puts "Trunk nets with the double rule: [llength $trunk_nets]"
 
 # ----------------------------------------------------------------------------
+# Unit gate taps
+# ----------------------------------------------------------------------------
+
+# Where the unit gates are tapped from the ungated tree (::unit_gates), they
+# are hung ahead of the SRAMs, whose taps then count from the mean that
+# results (flow/unit_gates.tcl)
+if {[info exists ::unit_gates]} {
+    source [file join [file dirname [info script]] unit_gates.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # SRAM taps
 # ----------------------------------------------------------------------------
 
@@ -207,6 +218,9 @@ set front [list [[$block findBTerm clk] getNet]]
 while {[llength $front]} {
     set net [lindex $front 0]
     set front [lrange $front 1 end]
+    if {[string match unit_clock_* [$net getName]]} {
+        continue
+    }
     lappend ungated $net
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -394,6 +408,13 @@ if {abs($offset) > $axi_limit} {
 }
 detailed_placement
 
+# The SRAM taps and the clk_axi delays load the upper tree, so the unit
+# gates and the SRAM taps are aimed again together
+if {[info exists ::unit_gates]} {
+    add_sram_taps
+    aim_taps 3
+}
+
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
@@ -419,6 +440,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+if {[info exists ::unit_gates]} {
+    estimate_parasitics -placement
+    unit_gate_window
+}
 
 # ----------------------------------------------------------------------------
 # Reports

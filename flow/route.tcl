@@ -61,9 +61,13 @@ report_tns -min -digits 1
 # ----------------------------------------------------------------------------
 
 # Hold reads about 8 ps better on global routes than once extracted, and
-# the repair here is the last one
+# the repair here is the last one. An implementation's settings may ask for
+# more setup margin (route_setup_margin).
 set setup_margin 5
 set hold_margin  15
+if {[info exists ::route_setup_margin]} {
+    set setup_margin $::route_setup_margin
+}
 
 global_route -start_incremental
 repair_design
