@@ -98,3 +98,12 @@ build   = "env BUILD_DIR=build/yushan_est_1_4 FAULT_STAGE=9_final tools/edit_dat
 command = "make THREADS=1 r14_hold_buffers"
 says    = "HOLD BUFFERS FAIL"
 needs   = ["build/yushan_est_1_4/9_final.odb"]
+
+# One hold buffer turned into an inverter: the check finds a cell of no
+# known cause
+[[fault]]
+name    = "r14_hold_buffer_inverted"
+build   = "env BUILD_DIR=build/yushan_est_1_4 FAULT_STAGE=9_final tools/edit_database.sh tests/faults/hold_buffer_inverted.tcl"
+command = "make THREADS=1 r14_hold_buffers"
+says    = "of no known cause"
+needs   = ["build/yushan_est_1_4/9_final.odb"]
