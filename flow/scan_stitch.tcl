@@ -79,6 +79,28 @@ proc reaches_reset_port {net depth} {
     return 0
 }
 
+# With the unit gates tapped from the ungated tree (::unit_gates), a flip-flop
+# also belongs to the outermost unit gate on its clock path, or to none
+proc unit_group {inst} {
+    set group ""
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set gate [$driver getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            break
+        }
+        if {[string match *u_clock_gate.u_icg [$gate getName]]} {
+            set group [plain_name $gate]
+        }
+        set net [[$gate findITerm CLK] getNet]
+    }
+    return $group
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
@@ -90,7 +112,11 @@ foreach inst [$block getInsts] {
     }
     lassign [centre $inst] x y
     set first_stage [reaches_reset_port [[$inst findITerm D] getNet] 3]
-    lappend flops [dict create inst $inst x $x y $y clock [get_name $clocks] first_stage $first_stage]
+    set domain [get_name $clocks]
+    if {[info exists ::unit_gates]} {
+        set domain [string trimright "$domain [unit_group $inst]"]
+    }
+    lappend flops [dict create inst $inst x $x y $y clock [get_name $clocks] domain $domain first_stage $first_stage]
 }
 set first_stages [lmap item $flops {
     expr {[dict get $item first_stage] ? [plain_name [dict get $item inst]] : [continue]}
@@ -152,12 +178,15 @@ proc loop_order {items} {
 }
 
 # Each chain runs through its clk_axi flip-flops first and its clk ones after,
-# so it crosses between the domains at most once.
+# so it crosses between the domains at most once. Where the unit gates are
+# tapped, the clk flip-flops are walked one clock group after another too,
+# since a scan link between two groups needs a hold buffer far more often
+# than one inside a group.
 set chains {}
 foreach region [bisect $flops $scan_chain_count x] {
     set by_clock [dict create]
     foreach item $region {
-        dict lappend by_clock [dict get $item clock] $item
+        dict lappend by_clock [dict get $item domain] $item
     }
     set chain {}
     foreach clock [lsort -decreasing [dict keys $by_clock]] {
