@@ -435,9 +435,34 @@ report_clock_skew -hold -scenes fast
 set setup_margin $repair_setup_margin
 set hold_margin  $repair_hold_margin
 
+# Where an implementation asks for it (::keep_port_buffers), the buffers that
+# meet the ports are held, so that no repair takes one out
+if {[info exists ::keep_port_buffers]} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair alone may take the cells that an implementation names
+# (::hold_cells)
+if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+}
 detailed_placement
 check_placement -verbose
 

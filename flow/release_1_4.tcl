@@ -30,21 +30,11 @@ set unit_gates 1
 set repair_setup_margin 25
 set route_setup_margin  20
 
-# Hold repair may take the HB delay cells in LVT, one of which does the work
-# of several buffers on a scan link. Every other weak cell stays barred, by
-# patterns that each match some library cell, as the layout tool wants (the
-# filler, which has no timing view, is left out).
-set weak_cells [list *xp*_ASAP7_75t_SL]
-set channel [open [lindex $cell_lefs 0]]
-set text [read $channel]
-close $channel
-foreach {- name} [regexp -all -inline -line {^MACRO (\S+)} $text] {
-    if {[string match *xp*_ASAP7_75t_L $name] && ![string match HB* $name] && ![string match FILLER* $name]} {
-        set prefix [string index $name 0]
-        if {$prefix eq "H"} {
-            set prefix [string range $name 0 1]
-        }
-        lappend weak_cells ${prefix}*xp*_ASAP7_75t_L
-    }
-}
-set dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*] [lsort -unique $weak_cells]]
+# Hold repair alone may take the HB delay cells in LVT, which give more delay
+# than a buffer for less area. Port buffers and setup repair keep to the
+# barred list, so that a parent sees release 1.3's port cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The wider setup margin's repair took a port's buffer out, so the cells that
+# meet the ports are held from the tree stage on
+set keep_port_buffers 1

@@ -72,7 +72,13 @@ if {[info exists ::route_setup_margin]} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 

@@ -358,6 +358,62 @@ proc tap_size {buffer pins corners offset reference fast_reference} {
     return [list $best_size $best_error]
 }
 
+# Where one buffer misses the aim at a corner, the tap becomes two SLVT
+# buffers, which scale between the corners as the tree's own buffers do. A
+# weak LVT buffer that suits SS leaves its group early at FF.
+set delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set delay_index 0
+
+proc tap_pair {name buffer pins corners offset reference fast_reference single} {
+    set input [clock_input $buffer]
+    set box [$buffer getBBox]
+    set location [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+    set kept_size [[$buffer getMaster] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [sta::db_to_sta $input] \
+        -location $location -buffer_name unit_clock_delay_$::delay_index -net_name unit_clock_delay_$::delay_index
+    incr ::delay_index
+    [$input getNet] setSigType CLOCK
+    set delay [[[$input getNet] getFirstOutput] getInst]
+
+    set best {}
+    set best_error [lindex $single 1]
+    foreach delay_size $::delay_sizes {
+        $delay swapMaster [$::db findMaster $delay_size]
+        foreach size [lsearch -all -inline $::unit_tap_sizes *_SL] {
+            $buffer swapMaster [$::db findMaster $size]
+            estimate_parasitics -placement
+            set error 0.0
+            if {"slow" in $corners} {
+                set error [expr {max($error, abs([group_offset $pins $reference] - $offset))}]
+            }
+            if {"fast" in $corners} {
+                set error [expr {max($error, abs([group_offset $pins $fast_reference fast] - $offset))}]
+            }
+            if {$error < $best_error} {
+                set best [list $delay_size $size]
+                set best_error $error
+            }
+        }
+    }
+
+    # The pair stays only where it does better than one buffer
+    if {$best eq {}} {
+        set net [[clock_input $delay] getNet]
+        $input disconnect
+        set delay_net [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        $input connect $net
+        $buffer swapMaster [$::db findMaster $kept_size]
+        estimate_parasitics -placement
+        return ""
+    }
+    $delay swapMaster [$::db findMaster [lindex $best 0]]
+    $buffer swapMaster [$::db findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    return "[lindex $best 0] and [lindex $best 1]"
+}
+
 # Every tap loads the upper tree a little, so the taps are aimed again at
 # the ungated mean as it then stands
 proc aim_taps {passes} {
@@ -421,6 +477,12 @@ proc aim_taps {passes} {
             $buffer swapMaster [$db findMaster [lindex $choice 1]]
             estimate_parasitics -placement
             set best_size [lindex $choice 1]
+            if {[lindex $choice 2] > $::unit_aim} {
+                set pair [tap_pair $name $buffer $pins $corners $offset $reference $fast_reference [lrange $choice 1 2]]
+                if {$pair ne ""} {
+                    set best_size $pair
+                }
+            }
             puts [format "Pass %d, %s: tapped from %s through %s, %+.1f ps at SS, %+.1f at FF (aim %+.1f)" \
                 $pass $name [[$input getNet] getName] $best_size \
                 [group_offset $pins $reference] [group_offset $pins $fast_reference fast] $offset]
