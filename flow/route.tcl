@@ -150,4 +150,20 @@ close $channel
 puts "Router violations: $violations"
 check_antennas
 
+# The port buffers held since the tree stage (::keep_port_buffers) are let
+# go, so that the hold ECO may buffer behind them
+if {[info exists ::keep_port_buffers]} {
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+                    $inst setDoNotTouch 0
+                    break
+                }
+            }
+        }
+    }
+}
+
 save_stage 8_route
