@@ -288,10 +288,10 @@ grade_worst_paths:
 	@echo "wrote $(G_BUILD)/reports/worst_paths.rst"
 
 signoff_1125: grade_final grade_gds grade_views
-	rm -f $(G_BUILD)/signoff.failed
-	$(SLOT) $(SIGNOFF) run $(G_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(G_BUILD)/signoff.failed
-	$(MAKE) -k $(G_OWN_CHECKS) || touch $(G_BUILD)/signoff.failed
-	test ! -e $(G_BUILD)/signoff.failed
+	$(call run_begin,$(G_CONFIG))
+	$(SLOT) $(SIGNOFF) run $(G_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); $(call run_result,signoff)
+	$(MAKE) -k $(G_OWN_CHECKS); $(call run_result,own)
+	$(run_verdict)
 
 # ----------------------------------------------------------------------------
 # Abstract against release 1.2

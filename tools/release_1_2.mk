@@ -289,10 +289,10 @@ R12_OWN_CHECKS := r12_check r12_stage_slack r12_slvt_share r12_scan_shift r12_cl
                   r12_read_views r12_image r12_equivalence r12_supply r12_rerouted
 
 signoff_r12: r12_metal r12_gds r12_views
-	rm -f $(R12_BUILD)/signoff.failed
-	$(SLOT) $(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(R12_BUILD)/signoff.failed
-	$(MAKE) -k $(R12_OWN_CHECKS) || touch $(R12_BUILD)/signoff.failed
-	test ! -e $(R12_BUILD)/signoff.failed
+	$(call run_begin,$(R12_CONFIG))
+	$(SLOT) $(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); $(call run_result,signoff)
+	$(MAKE) -k $(R12_OWN_CHECKS); $(call run_result,own)
+	$(run_verdict)
 
 # ----------------------------------------------------------------------------
 # Hold by start point and the read path, before and after

@@ -290,10 +290,10 @@ r13_worst_paths:
 	@echo "wrote $(R13_BUILD)/reports/worst_paths.rst"
 
 signoff_1_3: r13_final r13_gds r13_views
-	rm -f $(R13_BUILD)/signoff.failed
-	$(SLOT) $(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(R13_BUILD)/signoff.failed
-	$(MAKE) -k $(R13_OWN_CHECKS) || touch $(R13_BUILD)/signoff.failed
-	test ! -e $(R13_BUILD)/signoff.failed
+	$(call run_begin,$(R13_CONFIG))
+	$(SLOT) $(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); $(call run_result,signoff)
+	$(MAKE) -k $(R13_OWN_CHECKS); $(call run_result,own)
+	$(run_verdict)
 
 # ----------------------------------------------------------------------------
 # Abstract against release 1.2

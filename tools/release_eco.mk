@@ -283,7 +283,7 @@ ECO_OWN_CHECKS := eco_check eco_stage_slack eco_slvt_share eco_scan_shift eco_cl
                   eco_read_views eco_image eco_equivalence
 
 signoff_eco: eco_final eco_gds eco_views
-	rm -f $(ECO_BUILD)/signoff.failed
-	$(SLOT) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(ECO_BUILD)/signoff.failed
-	$(MAKE) -k $(ECO_OWN_CHECKS) || touch $(ECO_BUILD)/signoff.failed
-	test ! -e $(ECO_BUILD)/signoff.failed
+	$(call run_begin,$(ECO_CONFIG))
+	$(SLOT) $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); $(call run_result,signoff)
+	$(MAKE) -k $(ECO_OWN_CHECKS); $(call run_result,own)
+	$(run_verdict)
