@@ -32,9 +32,9 @@ BENCH_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci ci_base ci_grade ci_1_3 ci_benches signoff signoff_base release release_base release_1_1
-.PHONY: release_1_2 release_1125 release_1_3
-.PHONY: formal record record_1125 record_1_3
+.PHONY: equivalence early bench check ci ci_base ci_1_4 ci_synth ci_benches signoff signoff_base release release_base release_1_1
+.PHONY: release_1_2 release_1125 release_1_3 release_1_4
+.PHONY: formal record record_1125 record_1_3 record_1_4
 .PHONY: pictures clean FORCE
 all: synth
 
@@ -47,6 +47,9 @@ include tools/release_eco.mk
 include tools/release_1_2.mk
 include tools/grade_1125.mk
 include tools/release_1_3.mk
+include tools/release_1_4.mk
+include tools/power_tables.mk
+include tools/release.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -89,28 +92,38 @@ bench:
 
 # CI runs, in four makes side by side: the lock, design and bench checks of
 # every configuration, with mutants and coverage on release 1.0's RTL and on
-# release 1.3's, and the three bases that are built afresh (release 1.0, the
-# grade and release 1.3) through placement, with the equivalence of their
-# placed netlists, their early sign-off and their floorplan and scan targets.
-# Releases 1.1's and 1.2's routed stages, the routed views with their LEF
-# comparisons and the other configurations' mutants and coverage run in make
-# signoff.
+# release 1.4's, the two bases that are built afresh in CI (release 1.0 and
+# release 1.4) through placement, with the equivalence of their placed
+# netlists, their early sign-off and their floorplan and scan targets, and
+# the early sign-off of the grade and release 1.3 on their synthesized
+# netlists. Their placements, releases 1.1's and 1.2's routed stages, the
+# routed views with their LEF comparisons and the other configurations'
+# mutants and coverage run in make signoff.
 CI_BENCH := lock,design,bench
 
 ci:
-	$(MAKE) -j4 ci_base ci_grade ci_1_3 ci_benches
+	$(MAKE) -j4 ci_base ci_1_4 ci_synth ci_benches
 
 ci_base:
 	$(MAKE) -j1 place equivalence early check formal bench
 
-ci_grade:
-	$(MAKE) -j1 grade_place grade_equivalence grade_early grade_check grade_bench BENCH_ONLY=$(CI_BENCH)
+ci_1_4:
+	$(MAKE) -j1 r14_bench r14_place r14_equivalence r14_early r14_check
 
-ci_1_3:
-	$(MAKE) -j1 r13_bench r13_place r13_equivalence r13_early r13_check
+ci_synth:
+	$(MAKE) -j1 grade_synth_early r13_synth_early grade_bench r13_bench BENCH_ONLY=$(CI_BENCH)
 
 ci_benches:
 	$(MAKE) -j1 eco_bench r12_bench BENCH_ONLY=$(CI_BENCH)
+
+# Early sign-off of a level that CI doesn't place judges no taps
+.PHONY: grade_synth_early r13_synth_early
+
+grade_synth_early: $(G_BUILD)/synth/yushan_est.v
+	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --early $< --out build/signoff/grade_synth_early
+
+r13_synth_early: $(R13_BUILD)/synth/yushan_est.v
+	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --early $< --out build/signoff/r13_synth_early
 
 # The project's own checks run whatever the verdict, and any failure fails
 OWN_CHECKS := check stage_slack slvt_share scan_shift clock four_state image read_views
@@ -124,37 +137,41 @@ SIGNOFF_SLOTS := 2
 SLOT          := tools/signoff_slot.sh $(SIGNOFF_SLOTS)
 
 signoff:
-	$(MAKE) -j5 signoff_base signoff_eco signoff_r12 signoff_1125 signoff_1_3
+	+$(call start_run,$(SIGNOFFS),,-j5)
 
 signoff_base: final gds views
-	rm -f $(BUILD)/signoff.failed
-	$(SLOT) $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(MAKE) -k $(OWN_CHECKS) worst_paths congestion_image || touch $(BUILD)/signoff.failed
-	test ! -e $(BUILD)/signoff.failed
+	$(call run_begin,$(CONFIG))
+	$(SLOT) $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); $(call run_result,signoff)
+	$(MAKE) -k $(OWN_CHECKS) worst_paths congestion_image; $(call run_result,own)
+	$(run_verdict)
 
 # Every result rebuilt from the committed files, signed off at the release bars
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	+$(call start_run,$(SIGNOFFS),--release,-j5)
 
 # Release 1.0 alone
 release_base:
-	$(MAKE) signoff_base SIGNOFF_FLAGS=--release
+	+$(call start_run,signoff_base,--release)
 
 # Release 1.1 alone, with release 1.0's database rebuilt as its base
 release_1_1:
-	$(MAKE) signoff_eco SIGNOFF_FLAGS=--release
+	+$(call start_run,signoff_eco,--release)
 
 # Release 1.2 alone, with both earlier databases rebuilt as its bases
 release_1_2:
-	$(MAKE) signoff_r12 SIGNOFF_FLAGS=--release
+	+$(call start_run,signoff_r12,--release)
 
 # The 1.125 GHz grade alone
 release_1125:
-	$(MAKE) signoff_1125 SIGNOFF_FLAGS=--release
+	+$(call start_run,signoff_1125,--release)
 
 # Release 1.3 alone
 release_1_3:
-	$(MAKE) signoff_1_3 SIGNOFF_FLAGS=--release
+	+$(call start_run,signoff_1_3,--release)
+
+# Release 1.4 alone
+release_1_4:
+	+$(call start_run,signoff_1_4,--release)
 
 # The README's layout pictures of release 1.2, the grade and release 1.3, renewed only here from the last
 # build. The congestion picture stays run 6's, whose routed DEF release 1.0
@@ -187,7 +204,11 @@ record_1125: grade_final grade_gds grade_views
 record_1_3: r13_final r13_gds r13_views
 	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --record
 
+# Release 1.4's figures alone
+record_1_4: r14_final r14_gds r14_views
+	$(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) --record
+
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) $(G_BUILD) $(R13_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
 	  build/signoff/r12_bench build/signoff/grade_bench build/signoff/grade_early build/signoff/r13_bench \
-	  build/signoff/r13_early
+	  build/signoff/r13_early $(R14_BUILD) build/signoff/r14_bench build/signoff/r14_early

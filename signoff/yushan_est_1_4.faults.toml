@@ -107,3 +107,15 @@ build   = "env BUILD_DIR=build/yushan_est_1_4 FAULT_STAGE=9_final tools/edit_dat
 command = "make THREADS=1 r14_hold_buffers"
 says    = "of no known cause"
 needs   = ["build/yushan_est_1_4/9_final.odb"]
+
+# ----------------------------------------------------------------------------
+# Power tables
+# ----------------------------------------------------------------------------
+
+# Release 1.4's unit table of a copy of the tables cut off in mid-line: the
+# comparison stops
+[[fault]]
+name    = "r14_power_table_truncated"
+build   = "cp tests/faults/power_tables/units_truncated.tsv tests/faults/power_tables/1_4/workload/workload/tables/units.tsv"
+command = "python3 flow/power_tables.py --release-1-3 tests/faults/power_tables/1_3 --release-1-4 tests/faults/power_tables/1_4 --cases workload --output power_tables_fault.rst"
+says    = "POWER TABLES FAIL"
