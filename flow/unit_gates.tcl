@@ -16,11 +16,11 @@ set unit_aim           5.0
 set unit_window        10.0
 set unit_reach         250.0
 set sram_fast_lead     45.0
-set unit_tap_sizes     {}
-foreach flavour {L SL} {
-    foreach drive {2 3 4 4f 5 6f 8 12f} {
-        lappend unit_tap_sizes BUFx${drive}_ASAP7_75t_$flavour
-    }
+# SLVT taps scale between SS and FF as the tree's own SLVT buffers do. An
+# LVT tap that suited SS left its group up to 14 ps early at FF once routed.
+set unit_tap_sizes {}
+foreach drive {2 3 4 4f 5 6f 8 12f} {
+    lappend unit_tap_sizes BUFx${drive}_ASAP7_75t_SL
 }
 
 # ----------------------------------------------------------------------------
