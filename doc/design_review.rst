@@ -482,3 +482,76 @@ as section 1.
      - The period is the bench's, and the ungated and gated clock-pin power are
        separate columns.
      - Run 11, section 2.
+
+6. Release 1.4
+==============
+
+Release 1.4 is release 1.3 built again with its gated register groups clocked with
+the ungated registers. Its plan was read before the work, and the findings of that
+reading are Q1 to Q6. Q7 and Q8 were found in the work. Each is given in the following
+table in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A group check against the mean over all registers follows the gated groups,
+       which hold over a third of the registers, and passes release 1.3's tree.
+     - Serious
+     - The reference is the ungated registers' mean, and the check fails on the
+       spread of all group means, ungated included, at SS or at FF.
+     - ``r14_groups`` fails on release 1.3's routed database (13.4 ps at SS).
+   * - Q2
+     - A gate that synthesis nests in a unit gate's domain, hung on the ungated tree,
+       loads while the unit is gated off.
+     - Serious
+     - Only outermost unit gates are tapped, and nested gates stay in their parent's
+       sub-tree.
+     - Equivalence of the final netlist with the patched RTL (sign-off's ``equiv``
+       and ``r14_final_equivalence``).
+   * - Q3
+     - Taps judged on placement parasitics can pass the tree stage and fail after
+       routing.
+     - Serious
+     - Sized taps with a 5 ps aim, a flavour trim on the routed database and the
+       group check on the routed database. Still open: routing moved the update
+       unit's group by about 10 ps at FF, and the spread there is 14.9 ps.
+     - ``r14_groups`` at SS and FF, and the fault ``r14_group_late``.
+   * - Q4
+     - A change to the shared tree script rebuilds every earlier tree.
+     - Serious
+     - Every new step of ``cts.tcl``, ``route.tcl`` and ``scan_stitch.tcl`` is
+       switched on from release 1.4's settings alone.
+     - The five earlier DEFs rebuilt with their recorded MD5s after each change.
+   * - Q5
+     - Moving the grade's and release 1.3's placements out of CI takes their early
+       sign-off with them.
+     - Serious
+     - Their early sign-off runs in CI on their synthesized netlists.
+     - ``make ci`` (``grade_synth_early``, ``r13_synth_early``).
+   * - Q6
+     - Re-hung groups move the mean and shrink the SRAMs' lead.
+     - Minor
+     - The unit gates are tapped first, the SRAM taps after, and all are aimed again
+       together. The SRAM lead is aimed at FF.
+     - ``r14_groups`` lists each SRAM's lead over its writers (37 to 56 ps at FF).
+   * - Q7
+     - Freed for every repair, the HB delay cells became port buffers and setup
+       rebuffers, and the wider setup repair took a port's buffer out.
+     - Serious
+     - The HB cells are free for hold repair alone, and the port buffers are held from
+       the tree stage to the end of routing.
+     - Sign-off's ``electrical`` (port_buffers).
+   * - Q8
+     - The plan's cause, gated groups clocked late, did not hold on release 1.3's
+       routed database, where they are early.
+     - Minor
+     - Specification section 12.1 gives the measured cause, and the hold buffers'
+       excess was taken on by the group-by-group scan chains.
+     - ``r14_hold_buffers`` by cause.

@@ -908,3 +908,102 @@ the routed views with their LEF comparisons and the other configurations' mutant
 coverage run with the whole sign-off of each configuration. Since the placed netlist
 comes before the clock tree, the check that every macro clock pin is driven by its own
 gate runs at the tree stage and again on the routed database.
+
+12. Release 1.4
+===============
+
+Release 1.4 is release 1.3 built again with its gated register groups clocked with
+the ungated registers. It keeps release 1.3's RTL, clock gates, function, die, pins,
+supply pins and bump feed points, and reads 0x5945_1411 (VERSION 0x14, GRADE 1). Its
+sign-off configuration is ``yushan_est_1_4``, with the grade's limits, constraints and
+modes.
+
+12.1 Cause
+----------
+
+Release 1.3's worst setup paths at SS run from image compensation's ``lane_z``
+registers into the lane's rotation multiplier at +31.2 ps, against +50.8 ps in the
+grade. Sign-off times the launch at 236.0 ps and the capture at 213.3 ps, but these are
+the late and early arrivals under the 5% derates, 34 ps apart on each pin. The mean
+arrivals of release 1.3's groups on its routed database are given in the following
+table, against the mean of the clk registers that no unit gate clocks.
+
+==========================  ===========  ===========
+Group                       SS (ps)      FF (ps)
+==========================  ===========  ===========
+Ungated registers (4,776)   230.8        154.4
+Tone estimator              -2.1         -4.9
+User lane                   -4.6         -6.7
+Estimate stream             -0.3         +0.5
+Image compensation          -13.4        -12.7
+Residual estimator          -2.2         -4.1
+Update unit                 -11.3        -7.5
+==========================  ===========  ===========
+
+Image compensation's registers are thus clocked early, not late. On the worst path
+the clock costs release 1.3 22.6 ps between late launch and early capture, against
+36.3 ps in the grade, and the data path is 58 ps longer (790 against 732 ps), mostly
+in LVT full adders where the grade has SLVT. The 865 hold buffers that release 1.3
+has over the grade sit on scan links between clock groups (682 more) and on paths
+from clk_axi into clk (401 more), while the functional paths from ungated into gated
+registers need fewer (35 against 54).
+
+12.2 Clock tree
+---------------
+
+The tree stage is changed for release 1.4 alone, from its settings, so that no earlier
+tree changes. The tree builder hangs each unit gate like any sink. The stage then
+measures the mean arrival of the ungated clk registers, moves each outermost unit
+gate's clock pin from its leaf to a tap buffer, and hangs that buffer on the ungated
+net whose arrival, plus the tap, the gate and the gate's own sub-tree, lands the
+group's mean on the ungated mean. Gates that synthesis put inside a unit's domain stay
+inside their parent's sub-tree. The tap buffer stands beside the tapped net's nearest
+pin, because a long stub on an upper net delayed every register below it (16 ps on
+the ungated mean with six gates hung from the far end). The tap is an SLVT buffer,
+x2 to x12f, chosen for the smaller of the two corners' misses, since SLVT scales
+between SS and FF as the tree's own buffers do (an LVT tap left the update unit's group
+14 ps apart between the corners). Where one buffer misses the 5 ps aim, the tap becomes
+two SLVT buffers.
+
+The SRAM taps are set after the unit gates, and then all taps are aimed again twice
+at the ungated mean as it then stands, because the SRAM taps and the clk_axi delays
+load the upper tree. An SRAM's lead serves the 50 ps hold time of its inputs, so it is
+aimed at 45 ps at FF, where the lead is shortest. That is about 65 ps at SS, and
+release 1.3's routed SRAMs led their writers by 37 to 48 ps at FF with no hold buffer
+on an SRAM input. The stage stops when the group means, ungated included, spread over
+more than 10 ps at SS or at FF after timing repair.
+
+Routing moves a group's mean by a few picoseconds, more at one corner than at the
+other, so a stage on the routed database, after the hold repair, trims the taps. Each
+tap buffer, each unit gate and each buffer that a unit gate drives may take its other
+flavour (LVT or SLVT), which has the same outline and pins, so no wire changes. A swap
+is kept where it narrows the larger of the two corners' spreads by more than 0.2 ps
+and leaves the worst setup at SS at or above 40 ps and the worst hold at FF at or
+above 10 ps, or no worse than before. The own check ``r14_groups`` reads
+the routed database at each corner in a session of its own, lists the groups and each
+SRAM's lead over the groups of the registers that drive its inputs, and fails on the
+same spread.
+
+12.3 Hold buffers
+-----------------
+
+No hold buffer drives another, so their number is close to the number of endpoints
+that would miss hold. Two changes in release 1.4 lower it. Hold repair, and no other
+repair, may take the LVT HB delay cells, with which release 1.4's first layouts had
+3,981 hold buffers against 4,433 without. Port buffers and setup repair keep to the
+cells of release 1.3, and the buffers that meet the ports are held from the tree
+stage on, since the wider setup margin's repair took one out. The scan chains walk each region's clk flip-flops one clock
+group after another, since in those layouts a link between two groups carried 1.3
+buffers on average and a link inside a group 0.21. The own check ``r14_hold_buffers`` counts the
+buffers by cause and fails above the grade's 3,584.
+
+12.4 Margin and recovery
+------------------------
+
+The tree stage's repair aims at 25 ps of setup and the repair on global routes at
+20 ps, against 5 ps in release 1.3. After the hold repair on the routed database,
+SLVT cells go back to LVT where every path through them keeps 40 ps of setup at SS and
+no hold check under 20 ps at TT or FF loses slack. Cell sizes stay, because a smaller
+ASAP7 cell has another outline and the reroute that it needs moved nets that were not
+touched. The goals are setup of at least 40 ps at SS, hold of at least 10 ps at FF and
+at most release 1.3's 62.87 mW on the workload.

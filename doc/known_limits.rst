@@ -1,0 +1,203 @@
+=====================================
+Yushan-EST Known Limits
+=====================================
+
+1. Design state
+===============
+
+Yushan-EST is released as six implementations of one design. Releases 1.0 to 1.3 and
+the 1.125 GHz grade ended in SIGNOFF PASS at the release bars in their release runs
+(runs 7 to 11, release 1.3 after its fault was mended). Release 1.4 has been signed off
+on its working build only (section 4.8). The limits below remain in them. Each is also written down where it
+applies, in the specification, the interface or the run record that is named.
+
+2. Models and estimates
+=======================
+
+2.1 SRAM views
+--------------
+
+The SRAM timing and power views are typical only, so paths through the SRAMs, the
+SRAM arcs of the block's own Liberty views, and the power and IR-drop figures are
+estimates. Each SRAM counts its view's clock-pin energy and leakage (about 3.0 mW at
+1.0625 GHz and 3.2 mW at 1.125 GHz, ungated) plus the 4 mW estimate of the
+specification, about 7 mW, as section 7.4 of the specification gives. The power and
+IR-drop figures therefore lie above what 4 mW per SRAM alone would give. The run
+records up to run 9 called the 63.1 mW of the nine "the SRAMs' estimate". The SRAMs
+have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF pins.
+
+2.2 Power tables
+----------------
+
+The power tables' gate-level runs take about 35 minutes a case, with the kit's RVT
+models for every flavour and no glitch power. Transitions through an unknown value
+(SRAM read data between reads) are not counted.
+
+2.3 Workload
+------------
+
+Release 1.3's SRAM duty and power come from the bench's workload and idle-heavy cases
+with one lane, in which three channel SRAMs are never enabled (run 11). A parent that
+runs more users sees more SRAM and lane power. Release 1.4's power tables add the
+four-user case (``users4``), which enables all four channel SRAMs on every pass, and
+its figure stands in the README's table of targets with no goal.
+
+2.4 Input conditions
+--------------------
+
+The image estimate holds only under the input conditions of section 3.9 of the
+specification.
+
+3. Verification
+===============
+
+3.1 Equivalence
+---------------
+
+Sign-off's rtl check proves the final netlist against the RTL except 644 of 33,982
+compare points in the tone estimator's correlation, which rest on 20,000 random
+cycles. The project's equivalence check proves each later release's final netlist
+equal to its patched RTL in full.
+
+3.2 Surviving mutants
+---------------------
+
+Six mutants of the sign-off draw survive in every release up to release 1.3: 17, 24,
+92, 99, 100 and 101. Mutant 101 is proved equivalent (``make formal``). The bench cannot
+observe a gate enable at the ports, so 99 and 17, which change only when a gate opens,
+and any mutant of release 1.1's gate change are caught only by the RTL's assertions,
+which mutant runs do not carry. The others have the reasoning and trace comparisons of
+run 6. In release 1.4's mutant run six survive: 24, 34, 92, 99, 100 and 101, with 17
+and 23 set aside by rule. Mutant 34 (the lane's ``h_valid`` inverted in the tone
+estimator) is new and has no better test yet.
+
+3.3 ECO and metal-only changes
+------------------------------
+
+The ECO and the metal-only stage find changed cones, the decode and the edit points by
+random simulation. Only the equivalence checks show that nothing was missed.
+
+3.4 Release 1.0's latency assertion
+-----------------------------------
+
+Release 1.0's fixed-latency assertion fails on the ``abort`` run at bench seeds 16, 22
+and 23, though the function is right. Release 1.1's patch mends it.
+
+3.5 Hold table
+--------------
+
+The project's hold table (``make hold_tables``) reads the AXI4-Lite inputs about 14 ps
+below sign-off's timer, which credits the clock path shared on the divided clock's
+branch (run 9). At SS it reads release 1.2's other inputs 1.8 ps below release 1.1's,
+because the constraints' reference register for port delays, the one nearest the mean
+clock arrival, changed with arrivals that moved by under a femtosecond. Sign-off's
+figure is the one signed off.
+
+3.6 Early sign-off and CI
+-------------------------
+
+The grade's early sign-off judges the placed layout's constraints, taps and structure,
+not its slack. The placed timing of run 10 is the layout tool's report with the scan
+flip-flops, clock gates, derates and uncertainty in and ideal clocks. From release 1.4
+on, CI runs the grade's and release 1.3's early sign-off on their synthesized netlists,
+and their placements with the floorplan and scan targets run in ``make signoff``.
+
+Release 1.3's early sign-off and CI's placed netlist come before the clock tree, so the
+SRAM gates' placement and taps are checked at the tree stage and on the routed
+database, not in CI. The same holds for release 1.4's SRAM gates and for its unit
+gates' taps, whose group check runs on the routed database.
+
+CI's 15 min 58 s at release 1.3 (run 11) was measured with one single-threaded
+gate-level simulation beside it, not on an idle machine.
+
+4. Side effects of the releases
+===============================
+
+4.1 ID register
+---------------
+
+Releases 1.0 and 1.1 both read VERSION 0x01, so they cannot be told apart by the ID
+register.
+
+4.2 Release 1.1's gate change
+-----------------------------
+
+The gate change of release 1.1 saves a few tenths of a percent of each gate's cycles,
+and its hold buffers switch with every sample beat. Workload and idle-heavy power
+therefore read the same in releases 1.0 and 1.1 (run 8), as the following table gives.
+Release 1.2 reads 87.57 mW on the workload (run 9).
+
+=================================  ==================
+Case                               Releases 1.0, 1.1
+=================================  ==================
+Workload                           87.57 mW
+Gaps (idle between frames)         84.05 mW
+Abort (aborts in mid-pass)         84.83 mW
+=================================  ==================
+
+4.3 Release 1.2's wiring
+------------------------
+
+Release 1.2's new wires couple into their neighbours (run 9). The clock-to-output of
+``s_axi_rdata[9]`` rose by 12.3 ps at SS (8.2 at TT, 6.0 at FF) in the Liberty views and
+that of ``s_axi_rdata[8]`` by 1.0 ps, within their budgets. The LEF lists the VDD and VSS
+PIN sections first, with the same shapes, since the database is read back from the
+spliced DEF.
+
+The old gates of bits 8 and 12's read data stay in place with open outputs, and bit
+9's AO22 spare takes each of its inputs twice.
+
+4.4 The grade's hold buffers
+----------------------------
+
+The grade's hold repair adds 151 buffers (138 behind the scan and sample inputs) in
+run 10, which switch with every sample beat, as in release 1.1.
+
+4.5 Release 1.3's unit gates
+----------------------------
+
+Release 1.3 reads +31.2 ps of setup at SS against the grade's +50.3 ps (run 11), and
+4,449 hold buffers against 3,584. Its gated groups are clocked early, not late, on its
+routed database (image compensation 13.4 ps before the ungated registers at SS), the
+worst path's data path is 58 ps longer than the grade's, and its extra hold buffers
+sit on scan links between clock groups and on clk_axi-to-clk paths (specification
+section 12.1). The 23 ps of the run record compared a late launch with an early
+capture under the derates.
+
+4.6 Thread count
+----------------
+
+The layout depends on the thread count. The committed views come from 8-thread
+builds, the default.
+
+4.7 Clock divider
+-----------------
+
+The clock tree builder hangs the divider about halfway down the tree rather than at
+the root.
+
+
+4.8 Release 1.4's open items
+----------------------------
+
+The release 1.4 figures of the README come from a sign-off of the working build at
+commit d201ad8, not from a release run, which is still to come. Two of its own checks
+miss, and both stand in ``signoff/pending``. Routing moves the update unit's group
+about 10 ps earlier at FF than the tree stage's placement estimate, and the tap trim,
+which swaps flavours only and reroutes nothing, narrows the spread of the group means
+at FF from 18.9 to 14.9 ps, against the limit of 10 ps (7.1 ps at SS). The hold
+buffers number 3,662 against the grade's 3,584, after three attempts (the aligned
+tree, the HB delay cells and the group-by-group scan chains): 2,455 of them sit on
+scan links inside one clock group, where a flip-flop's clock-to-output time at FF
+does not cover the scan input's hold time, the 8 ps uncertainty and the 10 ps goal.
+An earlier layout of the same scripts, with LVT taps, had 3,539. The faults whose
+checks these are fail on the clean design for the same reasons.
+
+The recovery stage swaps SLVT cells to LVT but downsizes none, because a smaller ASAP7
+cell has another outline and the reroute moved nets that were not touched.
+
+The working build's sign-off ran through the run guard with ``--record``, which
+writes ``runs/signoff.csv`` into the checkout, so the guard failed the run on a
+changed checkout as well (``runs/1_4_working_build.rst``). A record run is therefore
+made outside a release run.
+

@@ -1,0 +1,313 @@
+=====================================
+Yushan-EST Release Notes
+=====================================
+
+1. Implementations
+==================
+
+Yushan-EST is one design built as six implementations, all on the same die with the
+same pins and supply pins. Releases 1.0, 1.1 and 1.2 run at 1.0625 GHz, and the
+1.125 GHz grade, release 1.3 and release 1.4 at 1.125 GHz. Releases are named by
+commit. Each implementation has its own sign-off configuration, build folder and
+views, as the following table gives, with the release run that rebuilt it from a
+clean checkout.
+
+===========  ==========  ===========  ===============  =====================  ===========  ==========
+Release      Commit      Run          Configuration    Build folder           ID read      Views
+===========  ==========  ===========  ===============  =====================  ===========  ==========
+1.0          ed87cb3     7            yushan_est       build/yushan_est       0x5945_0101  views
+1.1          fdc9187     8            yushan_est_eco   build/yushan_est_eco   0x5945_0101  views/eco
+1.2          430a52b     9            yushan_est_1_2   build/yushan_est_1_2   0x5945_1201  views/1_2
+Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x5945_1211  views/1125
+1.3          44e9f18     11           yushan_est_1_3   build/yushan_est_1_3   0x5945_1311  views/1_3
+1.4          d201ad8     working      yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
+===========  ==========  ===========  ===============  =====================  ===========  ==========
+
+The integrator's notes are section 7 of the interface. The specification gives
+release 1.1 in section 8, release 1.2 in section 9, the grade in section 10 and
+release 1.3 in section 11. Each figure below is given with the run that made it, and
+every power and IR-drop figure is an estimate, because it rests on the SRAMs'
+typical-only Liberty view and the 4 mW estimate of each SRAM.
+
+2. Release 1.1
+==============
+
+Release 1.1 is an ECO on release 1.0's routed database. It closes its clock gates
+after an abort and as soon as a lane's pipeline has drained, keeps at least 10 ps of
+hold on the scan and sample inputs and holds 182 spare cells. Its own checks are the
+``eco_*`` targets, and ``make release`` builds it on release 1.0's routed database.
+
+3. Release 1.2
+==============
+
+3.1 Change
+----------
+
+Release 1.2 changes the ID register's VERSION field from 0x01 to 0x12 in the metal
+layers alone, as a block owner does once the base layers are made. It uses three of
+release 1.1's spare cells, and every cell, the fill, the supply wiring and the layers
+V7 to M9 stay as in release 1.1.
+
+The RTL, bench, cases and scripts of releases 1.0 and 1.1 stay as they are, so that
+make still rebuilds both databases byte for byte. ``make r12_base`` takes release 1.1's
+routed database as the base only when its DEF has run 8's MD5. The RTL and bench
+change (``eco/release_1_2.patch``) is applied after release 1.1's patches to a copy
+under ``build/yushan_est_1_2``, whose synthesis is the reference of sign-off's equiv
+check.
+
+The metal-only stage (``make r12_metal``) finds the three changed read-data registers
+and the offset-0x000 decode by query and simulation on the netlist of a copy of the
+database. It rewires three spare cells of the group beside the AXI4-Lite registers,
+routes the 11 touched nets in a scratch session with every other net held as special
+wiring, and splices their wiring into the patched DEF. Its report,
+``build/yushan_est_1_2/reports/14_metal.rpt``, lists each connection changed, the spares
+used and left, and the nets rerouted.
+
+3.2 Sign-off configuration
+--------------------------
+
+Release 1.2 has its own sign-off configuration (``signoff/yushan_est_1_2.toml``) with
+the locked limits and a frozen table of the base layers, placement, pins, pin order,
+outline, clock tree and the layers V7, M8, V8 and M9. It adds release 1.1's goals on
+hold and setup, a goal of at most 11 rerouted nets, its own faults and its own views.
+Its own checks are the ``r12_*`` targets.
+
+3.3 Closed
+----------
+
+The ID register tells release 1.2 from the earlier releases, and the spare cells have
+carried a change. The supply wiring on the layers that signals share is compared with
+the base, and the floorplan and scan target check leaves fill out of the cell area.
+
+3.4 Layout
+----------
+
+The routed layout of release 1.2 in run 9 is shown in the following figure.
+
+.. figure:: images/layout.png
+   :width: 60%
+
+   Routed layout of release 1.2, run 9
+
+4. The 1.125 GHz grade
+======================
+
+4.1 Build
+---------
+
+The grade is synthesized, placed, clocked and routed afresh at 888.88 ps, reads GRADE 1
+in bits 7 to 4 of the ID register, and builds in what release 1.1 added by ECO. It is
+built by release 1.0's scripts from release 1.2's RTL with one more patch
+(``eco/grade_1125.patch``, the GRADE field), at the grade's own constraints in
+``constraints/1125/``, in ``build/yushan_est_1125``. Synthesis and the layout stages take
+their constraints from the environment, release 1.0's by default, so no grade file is
+an input of the releases' stages. The ``func`` and ``shift`` modes are in one file per
+implementation (``signoff/yushan_est.modes.toml``, ``signoff/yushan_est_1125.modes.toml``).
+
+The grade places every signal pin from release 1.2's abstract and creates release
+1.1's spare groups after global placement where each unit's registers are densest. It
+repairs hold on the routed database with release 1.1's hold stage, and its clock tree
+stage stops if the clk and clk_axi means lie more than 30 ps apart. Synthesis at
+888.88 ps closed setup at the first attempt, so no RTL change for timing was made. Its
+own checks are the ``grade_*`` targets.
+
+4.2 Closed
+----------
+
+The grade is a 1.125 GHz implementation that a parent takes in place of release 1.2,
+with an ID that tells it from release 1.2. The constraints and modes stand by
+implementation, the SRAM power is stated as sign-off counts it, and the release run
+passed the lock item for every configuration.
+
+4.3 Layout
+----------
+
+The routed layout of the grade in run 10 is shown in the following figure.
+
+.. figure:: images/layout_1125.png
+   :width: 60%
+
+   Routed layout of the 1.125 GHz grade, run 10
+
+5. Release 1.3
+==============
+
+5.1 Change
+----------
+
+Release 1.3 clocks each SRAM through a clock gate of its own that passes only the edges
+at which the SRAM is enabled, since the SRAM's Liberty view charges its clock-pin energy
+on every edge. It also gives image compensation, the update unit and the estimate
+stream their own clock gates. It has the grade's function, timing views' clocks and
+budgets, and draws about a third less power.
+
+Release 1.3 is built like the grade from release 1.2's RTL with the grade's patch and
+one more (``eco/release_1_3.patch``), at the grade's constraints, in
+``build/yushan_est_1_3``. It takes the grade's floorplan, grid, pin, scan and spare
+scripts and its own settings (``flow/release_1_3.tcl``). The SRAM gates and unit gates
+are in the RTL, and the clock tree stage hangs each SRAM gate on the ungated tree about
+50 ps ahead of the register mean (``flow/sram_gates.tcl``).
+
+5.2 Sign-off configuration and own checks
+-----------------------------------------
+
+The sign-off configuration ``signoff/yushan_est_1_3.toml`` includes the grade's locked
+limits, constraints and modes, names release 1.3's SRAM model, and adds the goals of at
+most 81.9 mW and at most 67.8 mW on the workload. The power tables (``make
+power_units``, ``make r13_power``) give power by group and by unit from a gate-level
+run of the bench. The power check holds release 1.3 to 20% below the grade on the
+idle-heavy case and each SRAM's clock pin to its enabled share.
+
+The own checks are the ``r13_*`` targets. Among them, ``r13_sram_gates`` fails when a
+macro clock pin of the routed database is not driven by its own gate, ``r13_lef``
+compares release 1.3's LEF with the grade's, and ``r13_duty`` gives each SRAM's enabled
+cycles on the workload and the idle-heavy case.
+
+5.3 Power
+---------
+
+Release 1.3's gated SRAM clocks take 3.04 mW in all on the workload, where the grade's
+take 27.24 mW (run 11). On the workload release 1.3 draws about 31% less than the grade
+(62.9 against 91.0 mW at sign-off), and on the idle-heavy case 33% less (own).
+
+5.4 Closed
+----------
+
+Release 1.3 closed the power saving above with the grade's function, clocks, die and
+pins. The bench model keeps a late use of read data visible behind a gated SRAM, and
+the grade's and release 1.3's spare checks read release 1.1's own table. CI came back
+under its 20-minute aim, and one release run covered all five configurations with at
+most two sign-offs side by side.
+
+5.5 Release run
+---------------
+
+Release 1.3 is commit 44e9f18, with the fault mended in 302c0ed. Its release run
+(run 11) rebuilt all five configurations from one clean checkout with the locked files
+beside it, in one ``make release``: releases 1.0, 1.1 and 1.2 and the grade with run
+7's, run 8's, run 9's and run 10's DEF MD5s, and release 1.3. Releases 1.0, 1.1 and 1.2
+and the grade ended in SIGNOFF PASS at the release bars, lock passing.
+
+Release 1.3's sign-off in that make failed on one fault whose command failed without
+the fault too. Commit 302c0ed mends the fault alone, and ``make release_1_3`` in the
+same clone then signed release 1.3 off on the same database (SIGNOFF PASS at the
+release bars, 31 passed, every own check passing). Release 1.2's own checks passed.
+The ``make release`` exited 0, but only because ``make release_1_3``, run beside it in
+the same clone, removed the failure mark of release 1.3's first sign-off before the
+first make tested it. That exit status therefore does not stand for the first
+sign-off.
+
+The commits after 44e9f18 change no build input. They correct the power tables' SRAM
+columns (the checks' inputs are unchanged), and add the layout picture, the run
+record, the README and notes. At release 1.3 ``signoff/pending`` held no rows, and there
+was no ``tb/pending``.
+
+CI (``bash .ci/run``) passed from a clean clone of 7c398ca with an empty HOME in
+15 min 58 s, with nothing beside it but one single-threaded gate-level simulation.
+
+5.6 Layout
+----------
+
+The routed layout of release 1.3 in run 11 is shown in the following figure.
+
+.. figure:: images/layout_1_3.png
+   :width: 60%
+
+   Routed layout of release 1.3, run 11
+
+6. Release 1.4
+==============
+
+6.1 Cause
+---------
+
+Release 1.4 is release 1.3 built again to recover the setup margin and the hold
+buffers that release 1.3 lost against the grade (+31.2 against +50.3 ps at SS, 4,449
+against 3,584 hold buffers). Release 1.3's group means on its routed database showed
+the gated groups early, not late (image compensation 13.4 ps before the ungated
+registers at SS), so its setup loss lies mostly in a longer data path, and its extra
+hold buffers on scan links between clock groups and on clk_axi-to-clk paths
+(specification section 12.1). The RTL, the gates and the function stay as in release
+1.3.
+
+6.2 Change
+----------
+
+Release 1.4 is built like release 1.3 from release 1.2's RTL with the grade's patch,
+release 1.3's patch and one more (``eco/release_1_4.patch``), which sets VERSION 0x14
+with GRADE 1. It is synthesized, placed, clocked and routed afresh at 888.88 ps with
+the grade's constraints and modes, on release 1.3's die, macro places, pins and
+supply pins, by the same scripts, in ``build/yushan_est_1_4``. Its configuration
+``signoff/yushan_est_1_4.toml`` includes the grade's locked limits. No release 1.4 file
+is an input of the earlier releases' stages, and the shared scripts that changed
+(``flow/cts.tcl``, ``flow/route.tcl``, ``flow/scan_stitch.tcl``) switch their new
+steps on from release 1.4's settings alone. Releases 1.0, 1.1, 1.2, the grade and
+1.3 were rebuilt after each of these changes with their recorded DEF MD5s.
+
+The changes are those of specification section 12. The tree stage taps each
+outermost unit gate from the ungated tree so that its group's mean lands on the
+ungated registers' mean, aims the SRAM taps at a 45 ps lead at FF, and stops when the
+group means spread over 10 ps at SS or FF. The scan chains walk one clock group after
+another. Hold repair may take the LVT HB delay cells. The repairs aim at more setup
+margin, and after the routed hold repair SLVT cells go back to LVT where every path
+through them keeps 40 ps at SS.
+
+6.3 Sign-off configuration and own checks
+-----------------------------------------
+
+The configuration keeps the freed margin as goals: setup of at least +40 ps at SS,
+hold of at least 10 ps at FF and at most release 1.3's 62.87 mW on the workload. The
+own checks are the ``r14_*`` targets. Among them, ``r14_groups`` lists each gated
+group's mean and the ungated registers' mean at SS and at FF on the routed database,
+with each SRAM's lead over the groups that write it, and fails when the spread of the
+group means, ungated included, exceeds 10 ps at either corner. ``r14_hold_buffers``
+counts the hold buffers by cause and fails above the grade's 3,584, and ``r14_lef``
+compares release 1.4's LEF with release 1.3's. The power tables give release 1.3's and
+release 1.4's power by group and by unit on the workload, the idle-heavy case and the
+four-user case (``users4``), which enables all four channel SRAMs on every pass.
+
+6.4 Clock groups and hold buffers
+---------------------------------
+
+Release 1.4's clock groups and hold buffers on the working build at commit d201ad8
+(own checks ``r14_groups`` and ``r14_hold_buffers``, sign-off run
+20261224-183837-d201ad8) are given in the following table.
+
+=============================================================  ====================
+Figure                                                         Release 1.4
+=============================================================  ====================
+Ungated clk registers' mean, SS / FF                           211.1 / 139.0 ps
+Spread of the group means, ungated included, SS / FF (own)     7.1 / 14.9 ps
+Update unit's group against the ungated registers, SS / FF     +5.1 / -8.4 ps
+Least SRAM lead over the groups that write it, FF (own)        37.0 ps
+Hold buffers on scan links / inputs / ungated-to-gated (own)   2,471 / 599 / 113
+Hold buffers in all (own)                                      3,662
+Worst setup at SS and its class                                +43.3 ps, multiplier
+=============================================================  ====================
+
+The tree stage ended with the group means spread over 6.3 ps at SS and 9.4 ps at FF
+on placement parasitics, and routing moved the update unit's group by about 10 ps at
+FF. The tap trim took the spread at FF from 18.9 to 14.9 ps with three
+flavour swaps. The five worst setup paths at SS run into the residual estimator's and
+the update unit's multipliers and control (+43.3 to +44.4 ps), and no path from image
+compensation into the lane is among them.
+
+6.5 Release run
+---------------
+
+Run 11 showed three faults in the release machinery. A fault added after the working
+build's sign-off failed on the clean design. ``make release`` exited 0 after a failed
+sign-off, because a second make in the same clone had removed the failure mark. The
+clone's checkout was also moved to a later commit while the make ran, so later
+sign-offs read another commit than the one built. Release 1.4 therefore tries each
+fault with ``signoff run --only faults`` on the working build before the release
+commit. A release records its commit when it starts and fails if the checkout changes
+before its last verdict, a second make cannot run in the same build folder while a
+release runs, and the exit status comes from that run's own sign-offs and checks.
+
+Release 1.4's release run is still to come. The working build at commit d201ad8 was
+signed off through the run guard with ``--record`` (run 20261224-183837-d201ad8): 28
+checks passed, and faults and rebuilt failed. The faults ``r14_group_late``,
+``r14_hold_buffers_over`` and ``r14_hold_buffer_inverted`` fail on the clean design,
+since their checks miss (``signoff/pending``), and the committed views were copied
+into ``views/1_4`` during that run and committed after it.
