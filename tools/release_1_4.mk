@@ -77,12 +77,14 @@ $(R14_BUILD)/synth/yushan_est.v: $(R14_BUILD)/stamps/r14_synth.md5
 # Release 1.3's floorplan, grid, pin and scan scripts and settings, with
 # release 1.4's build folder and netlist. GRADE_SETTINGS adds the unit gates'
 # taps and release 1.3's abstract as pin reference (flow/release_1_4.tcl).
-# The routed database takes release 1.1's hold repair, a trim of the unit
-# gate taps' flavours, then the recovery of slack that no path needs, before
-# fill.
+# On the routed database the unit gate taps are aimed again on extracted
+# wires, the repair buffers that hold no longer needs go, release 1.1's hold
+# ECO follows, then a trim of the taps' flavours and the recovery of slack
+# that no path needs, before fill.
 R14_LAYOUT_ENV := BUILD_DIR=$(R14_BUILD) NETLIST=$(R14_BUILD)/synth/yushan_est.v \
                 SDC_FILES=$(R14_SDC) SHIFT_SDC_FILES=$(R14_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-                GRADE_SETTINGS=flow/release_1_4.tcl HOLD_INPUT=8_route HOLD_OUTPUT=8_hold \
+                GRADE_SETTINGS=flow/release_1_4.tcl AIM_INPUT=8_route AIM_OUTPUT=8_aim \
+                SURPLUS_INPUT=8_aim SURPLUS_OUTPUT=8_unbuffer HOLD_INPUT=8_unbuffer HOLD_OUTPUT=8_hold \
                 TRIM_INPUT=8_hold TRIM_OUTPUT=8_trim RECOVER_INPUT=8_trim RECOVER_OUTPUT=8_recover \
                 FINISH_INPUT=8_recover
 
@@ -110,7 +112,9 @@ $(eval $(call r14_stage,5_scan_stitch,scan_stitch,$(R14_BUILD)/4_global_place.od
 $(eval $(call r14_stage,6_place,place,$(R14_BUILD)/5_scan_stitch.odb,placement power_grid clocked timed,--no-guess))
 $(eval $(call r14_stage,7_cts,cts,$(R14_BUILD)/6_place.odb,placement power_grid clocked,,flow/sram_gates.tcl flow/unit_gates.tcl))
 $(eval $(call r14_stage,8_route,route,$(R14_BUILD)/7_cts.odb,routed route_violations))
-$(eval $(call r14_stage,8_hold,eco_hold,$(R14_BUILD)/8_route.odb,placement power_grid routed route_violations))
+$(eval $(call r14_stage,8_aim,tap_aim,$(R14_BUILD)/8_route.odb,placement power_grid routed route_violations,,flow/eco_route.tcl))
+$(eval $(call r14_stage,8_unbuffer,hold_surplus,$(R14_BUILD)/8_aim.odb,placement power_grid routed route_violations,,flow/eco_route.tcl))
+$(eval $(call r14_stage,8_hold,eco_hold,$(R14_BUILD)/8_unbuffer.odb,placement power_grid routed route_violations))
 $(eval $(call r14_stage,8_trim,tap_trim,$(R14_BUILD)/8_hold.odb,placement power_grid routed route_violations))
 $(eval $(call r14_stage,8_recover,recover,$(R14_BUILD)/8_trim.odb,placement power_grid routed route_violations))
 $(eval $(call r14_stage,9_final,finish,$(R14_BUILD)/8_recover.odb,placement power_grid routed))
