@@ -519,9 +519,10 @@ table in the same form as section 1.
      - Taps judged on placement parasitics can pass the tree stage and fail after
        routing.
      - Serious
-     - Sized taps with a 5 ps aim, a flavour trim on the routed database and the
-       group check on the routed database. Still open: routing moved the update
-       unit's group by about 10 ps at FF, and the spread there is 14.9 ps.
+     - Sized taps with a 5 ps aim, the taps aimed again on the routed database
+       with a reroute of the changed nets, a flavour trim and the group check on
+       the routed database. Routing had moved the update unit's group by about
+       9 ps, and after the second aim the spread is 8.3 ps at SS and 7.1 ps at FF.
      - ``r14_groups`` at SS and FF, and the fault ``r14_group_late``.
    * - Q4
      - A change to the shared tree script rebuilds every earlier tree.

@@ -20,7 +20,7 @@ Release      Commit      Run          Configuration    Build folder           ID
 1.2          430a52b     9            yushan_est_1_2   build/yushan_est_1_2   0x5945_1201  views/1_2
 Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x5945_1211  views/1125
 1.3          44e9f18     11           yushan_est_1_3   build/yushan_est_1_3   0x5945_1311  views/1_3
-1.4          d201ad8     working      yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
+1.4          165a71a     working      yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
 ===========  ==========  ===========  ===============  =====================  ===========  ==========
 
 The integrator's notes are section 7 of the interface. The specification gives
@@ -252,6 +252,13 @@ another. Hold repair may take the LVT HB delay cells. The repairs aim at more se
 margin, and after the routed hold repair SLVT cells go back to LVT where every path
 through them keeps 40 ps at SS.
 
+Two stages on the routed database follow the route stage. The first aims the unit
+gate taps again on extracted wires, resizing each tap chain and rerouting the changed
+nets, because routing had moved the update unit's group about 9 ps earlier than the
+tree stage's placement estimate. The second removes the repair buffers whose paths
+keep the hold ECO's targets plus 2 ps without them, in both modes at every corner,
+and release 1.1's hold ECO then buffers the endpoints left under target.
+
 6.3 Sign-off configuration and own checks
 -----------------------------------------
 
@@ -269,28 +276,36 @@ four-user case (``users4``), which enables all four channel SRAMs on every pass.
 6.4 Clock groups and hold buffers
 ---------------------------------
 
-Release 1.4's clock groups and hold buffers on the working build at commit d201ad8
-(own checks ``r14_groups`` and ``r14_hold_buffers``, sign-off run
-20261224-183837-d201ad8) are given in the following table.
+Release 1.4's clock groups and hold buffers on the working build at commit 165a71a
+(own checks ``r14_groups`` and ``r14_hold_buffers`` on the database that the sign-off
+below read) are given in the following table, against the build at commit d201ad8,
+which had no stage on the routed database other than the flavour trim.
 
-=============================================================  ====================
-Figure                                                         Release 1.4
-=============================================================  ====================
-Ungated clk registers' mean, SS / FF                           211.1 / 139.0 ps
-Spread of the group means, ungated included, SS / FF (own)     7.1 / 14.9 ps
-Update unit's group against the ungated registers, SS / FF     +5.1 / -8.4 ps
-Least SRAM lead over the groups that write it, FF (own)        37.0 ps
-Hold buffers on scan links / inputs / ungated-to-gated (own)   2,471 / 599 / 113
-Hold buffers in all (own)                                      3,662
-Worst setup at SS and its class                                +43.3 ps, multiplier
-=============================================================  ====================
+=============================================================  ==============  ==============
+Figure                                                         d201ad8         165a71a
+=============================================================  ==============  ==============
+Ungated clk registers' mean, SS / FF                           211.1 / 139.0   210.5 / 138.5
+Spread of the group means, ungated included, SS / FF (own)     7.1 / 14.9      8.3 / 7.1
+Update unit's group against the ungated registers, SS / FF     +5.1 / -8.4     +8.3 / -1.6
+Least SRAM lead over the groups that write it, FF (own)        37.0            38.5
+Hold buffers on scan links / inputs / ungated-to-gated (own)   2,471/599/113   2,409/553/96
+Hold buffers in all (own)                                      3,662           3,237
+Worst setup at SS                                              +43.3           +42.7
+=============================================================  ==============  ==============
 
-The tree stage ended with the group means spread over 6.3 ps at SS and 9.4 ps at FF
-on placement parasitics, and routing moved the update unit's group by about 10 ps at
-FF. The tap trim took the spread at FF from 18.9 to 14.9 ps with three
-flavour swaps. The five worst setup paths at SS run into the residual estimator's and
-the update unit's multipliers and control (+43.3 to +44.4 ps), and no path from image
-compensation into the lane is among them.
+All figures are in ps except the buffer counts. The tree stage ends with the group
+means spread over 6.3 ps at SS and 9.4 ps at FF on placement parasitics, and routing
+moved the update unit's group about 9 ps earlier at both corners (18.9 ps of spread at
+FF as routed). The tap aim on the routed database took one round: the update unit's
+delay and tap buffers became SLVT x4, the user lane's and the residual estimator's
+taps went from x12f to x6f, the other taps stayed, four nets were rerouted, and the spread fell to 8.3 ps at SS and 7.2 ps at FF with 41.8 ps of setup
+in the layout tool. The surplus stage then removed 423 of 3,485 repair buffers (406 of
+them HB1xp67) and rerouted 428 nets, which left 18 endpoint checks under target, and
+the hold ECO buffered 4 endpoints besides its 138 buffers behind the inputs. Both
+stages rebuild with the same DEFs at 8 threads (all six of 8_aim to 9_final, 9_final
+MD5 2099bd49b35a981773591201d45062e8). The five worst setup paths at SS run from the
+user lane into the tone estimator, from image compensation into the residual
+estimator's multiplier and within the update unit's CORDIC (+42.7 to +44.0 ps).
 
 6.5 Release run
 ---------------
@@ -305,9 +320,13 @@ commit. A release records its commit when it starts and fails if the checkout ch
 before its last verdict, a second make cannot run in the same build folder while a
 release runs, and the exit status comes from that run's own sign-offs and checks.
 
-Release 1.4's release run is still to come. The working build at commit d201ad8 was
-signed off through the run guard with ``--record`` (run 20261224-183837-d201ad8): 28
-checks passed, and faults and rebuilt failed. The faults ``r14_group_late``,
-``r14_hold_buffers_over`` and ``r14_hold_buffer_inverted`` fail on the clean design,
-since their checks miss (``signoff/pending``), and the committed views were copied
-into ``views/1_4`` during that run and committed after it.
+Release 1.4's release run is still to come. The working build at commit 165a71a was
+signed off with ``signoff run signoff/yushan_est_1_4.toml -j 8 --record``, outside the
+run guard, since the record is written into the checkout: SIGNOFF PASS, 30 checks
+passed, faults 11 of 11 (``r14_group_late``, ``r14_hold_buffers_over`` and
+``r14_hold_buffer_inverted`` among them), rebuilt 5 of 5, goals 5 of 5, setup +42.7
+ps at SS, hold +12.5 ps at FF, 62.45 mW and 1.25% of IR drop (estimates). The own
+checks that ``signoff_1_4`` runs after it passed on the same database. The run's
+figures are release 1.4's rows of ``runs/signoff.csv``, and its excerpts are in
+``runs/1_4_working_build.rst``. A run with ``--release`` and ``--record`` together is
+refused by sign-off, so the release run compares against these rows.

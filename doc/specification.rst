@@ -973,16 +973,22 @@ release 1.3's routed SRAMs led their writers by 37 to 48 ps at FF with no hold b
 on an SRAM input. The stage stops when the group means, ungated included, spread over
 more than 10 ps at SS or at FF after timing repair.
 
-Routing moves a group's mean by a few picoseconds, more at one corner than at the
-other, so a stage on the routed database, after the hold repair, trims the taps. Each
-tap buffer, each unit gate and each buffer that a unit gate drives may take its other
-flavour (LVT or SLVT), which has the same outline and pins, so no wire changes. A swap
-is kept where it narrows the larger of the two corners' spreads by more than 0.2 ps
-and leaves the worst setup at SS at or above 40 ps and the worst hold at FF at or
-above 10 ps, or no worse than before. The own check ``r14_groups`` reads
-the routed database at each corner in a session of its own, lists the groups and each
-SRAM's lead over the groups of the registers that drive its inputs, and fails on the
-same spread.
+Routing moved the update unit's group about 9 ps earlier at both corners than the
+tree stage's placement estimate, so the taps are aimed again on the routed database,
+before any hold repair there. Each outermost gate's tap buffer and the delay buffer
+ahead of it may take any size from x2 to x12f in SLVT or LVT, and the delay buffer
+may be added or taken out. Of the configurations whose worst setup at SS stays at or
+above 40 ps (or the routed slack, if lower), the stage keeps the one with the smallest
+larger spread of the two corners, and among those within 0.2 ps the one that moves the
+group least, since every move costs setup on some path. The changed cells are
+legalized with every other cell locked, their nets are rerouted, and the groups are
+measured again on extracted wires. A second round follows where the spread is still
+over 8 ps. After the hold repair a trim may swap a tap, a unit gate or a buffer that a
+unit gate drives to its other flavour, which has the same outline, where that narrows
+the spread and keeps setup and hold. The own check ``r14_groups`` reads the routed
+database at each corner in a session of its own, lists the groups and each SRAM's
+lead over the groups of the registers that drive its inputs, and fails when the
+group means, ungated included, spread over more than 10 ps at SS or at FF.
 
 12.3 Hold buffers
 -----------------
@@ -996,6 +1002,16 @@ stage on, since the wider setup margin's repair took one out. The scan chains wa
 group after another, since in those layouts a link between two groups carried 1.3
 buffers on average and a link inside a group 0.21. The own check ``r14_hold_buffers`` counts the
 buffers by cause and fails above the grade's 3,584.
+
+The tree stage repairs hold on placement parasitics and the route stage on global
+routes, each with a margin, and on extracted wires many of their buffers give more
+delay than their paths need. After the taps are aimed again, a stage on the routed
+database removes a repair buffer where every path through it keeps the hold ECO's
+target without the buffer's delay, plus 2 ps for the wire that its driver takes over,
+in both modes at SS, TT and FF. The targets are 13 ps, 17 ps from input ports and
+6 ps from the AXI inputs. A buffer on a worst path of another removed buffer stays, as
+do the buffers on port nets. The hold ECO that follows buffers every endpoint left
+under its target.
 
 12.4 Margin and recovery
 ------------------------

@@ -56,19 +56,19 @@ yushan_est_1_3,synth_cells,53558
 yushan_est_1_3,timed_endpoints,48630
 yushan_est_1_3,wire_length_um,643834
 yushan_est_1_4,bench_iteration_cycles,7783
-yushan_est_1_4,cell_area_um2,9250.24
+yushan_est_1_4,cell_area_um2,9224.87
 yushan_est_1_4,core_area_um2,63723.3
 yushan_est_1_4,die_area_um2,65941.8
 yushan_est_1_4,excepted_endpoints,8
 yushan_est_1_4,exceptions,10
-yushan_est_1_4,hold_slack_ns,0.012471
+yushan_est_1_4,hold_slack_ns,0.012477
 yushan_est_1_4,max_delays_ns,7.66664
 yushan_est_1_4,period_ns,0.88888
-yushan_est_1_4,power_mw,62.4701
-yushan_est_1_4,setup_slack_ns,0.043301
+yushan_est_1_4,power_mw,62.4509
+yushan_est_1_4,setup_slack_ns,0.042713
 yushan_est_1_4,synth_cells,54185
 yushan_est_1_4,timed_endpoints,48628
-yushan_est_1_4,wire_length_um,649661
+yushan_est_1_4,wire_length_um,648942
 yushan_est_eco,bench_iteration_cycles,7783
 yushan_est_eco,cell_area_um2,9146.3
 yushan_est_eco,core_area_um2,63723.3

@@ -13,7 +13,7 @@ ports, registers and the integrator's notes (section 7) are in
 [doc/release_notes.rst](doc/release_notes.rst), and the limits that remain are in
 [doc/known_limits.rst](doc/known_limits.rst).
 
-![Routed layout of release 1.4, working build at commit d201ad8](doc/images/layout_1_4.png)
+![Routed layout of release 1.4, working build at commit 165a71a](doc/images/layout_1_4.png)
 
 ## Implementations
 
@@ -39,59 +39,59 @@ a clean checkout of commit 430a52b rebuilt by `make release`, those of the grade
 run 10 ([runs/10_grade_1125.rst](runs/10_grade_1125.rst)), commit 9305203, and those of
 release 1.3 from run 11 ([runs/11_release_1_3.rst](runs/11_release_1_3.rst)), commit
 44e9f18. Those of release 1.4 come from a sign-off of the working build at commit
-d201ad8, since its release run is still to come. The figures that the
+165a71a (`signoff run` with `--record`, excerpts in
+[runs/1_4_working_build.rst](runs/1_4_working_build.rst)), since its release run is
+still to come. The figures that the
 project's own scripts give are marked (own). Every power and IR-drop figure is an
 estimate, since it rests on the SRAMs' typical-only Liberty view and the 4 mW estimate
 of each SRAM.
 
-| Target | Limit | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) | Release 1.4, 1.125 GHz (working build, d201ad8) |
+| Target | Limit | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) | Release 1.4, 1.125 GHz (working build, 165a71a) |
 |---|---|---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C | 941.17 ps (release 1.2) or 888.88 ps, and at least +40 ps of setup for release 1.4 | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) | setup +31.2 ps (TT +177.3, FF +235.1) | setup +43.3 ps (TT +169.0, FF +236.8) |
-| Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) | +12.3 ps (SS +29.1, TT +18.9) | +12.5 ps (SS +31.7, TT +20.6) |
-| Hold buffers | release 1.4: at most the grade's 3,584 (own) | | 3,584 | 4,449 | 3,662 (missed, pending) |
-| Shift mode, 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps | setup +2,308.0 ps, hold +12.3 ps | setup +2,319.8 ps, hold +12.3 ps | setup +2,336.0 ps, hold +12.5 ps |
-| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps | 228.5 / 214.6 ps | 241.4 / 220.7 ps | 225.7 / 217.1 ps |
-| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps | 31.3 / 9.9 ps | 32.2 / 16.3 ps | 23.3 / 7.6 ps |
+| Clock `clk` at SS, 0.63 V, 100 C | 941.17 ps (release 1.2) or 888.88 ps, and at least +40 ps of setup for release 1.4 | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) | setup +31.2 ps (TT +177.3, FF +235.1) | setup +42.7 ps (TT +169.9, FF +236.9) |
+| Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) | +12.3 ps (SS +29.1, TT +18.9) | +12.5 ps (SS +31.7, TT +20.5) |
+| Hold buffers | release 1.4: at most the grade's 3,584 (own) | | 3,584 | 4,449 | 3,237 |
+| Shift mode, 200 MHz | met | setup +2,304.5 ps, hold +12.5 ps | setup +2,308.0 ps, hold +12.3 ps | setup +2,319.8 ps, hold +12.3 ps | setup +2,340.0 ps, hold +12.5 ps |
+| Insertion delay `clk` / `clk_axi` (own) | 350 / 420 ps | 221.8 / 208.2 ps | 228.5 / 214.6 ps | 241.4 / 220.7 ps | 224.3 / 216.5 ps |
+| Skew per domain (own) | 80 ps | 35.1 / 7.0 ps | 31.3 / 9.9 ps | 32.2 / 16.3 ps | 23.0 / 7.6 ps |
 | clk_axi mean against clk mean (own) | within 30 ps | +4.3 ps | +0.5 ps | -10.8 ps | -0.4 ps |
-| Spread of the gated register groups' means, ungated included (own) | release 1.4: at most 10 ps at SS and at FF | | | | 7.1 ps at SS, 14.9 ps at FF (missed, pending) |
-| SRAM clock pins against the clk mean (own) | about 50 ps ahead | | 49 to 57 ps ahead | 56 to 67 ps ahead, each on its own gate | 37 to 56 ps ahead of their writers at FF, each on its own gate |
-| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) | 15.4% (9,480 of 61,503) | 18.0% (11,264 of 62,638) | 7.9% (4,841 of 61,442) |
+| Spread of the gated register groups' means, ungated included (own) | release 1.4: at most 10 ps at SS and at FF | | | | 8.3 ps at SS, 7.1 ps at FF |
+| SRAM clock pins against the clk mean (own) | about 50 ps ahead | | 49 to 57 ps ahead | 56 to 67 ps ahead, each on its own gate | 38 to 56 ps ahead of their writers at FF, each on its own gate |
+| SLVT share (own) | at most 28% of cells | 13.0% (7,799 of 59,791) | 15.4% (9,480 of 61,503) | 18.0% (11,264 of 62,638) | 8.0% (4,877 of 61,017) |
 | Outline | at most 65,950 um2 | 292.14 x 225.72 um (65,942 um2) | the same die | the same die | the same die |
 | Pins and supply pins (own) | equal | | 536 PIN sections equal to release 1.2's | 536 PIN sections equal to the grade's | 536 PIN sections equal to release 1.3's |
 | Routing layers (own) | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M4 to M7, supply pins on M9 | the same | the same | the same |
-| Power on the workload | release 1.3: at most 81.9 and 67.8 mW, release 1.4: at most 62.87 mW | 87.6 mW, 63.1 mW of it the SRAMs | 91.0 mW, 64.6 mW of it the SRAMs | 62.9 mW, 40.5 mW of it the SRAMs | 62.5 mW, 40.5 mW of it the SRAMs |
+| Power on the workload | release 1.3: at most 81.9 and 67.8 mW, release 1.4: at most 62.87 mW | 87.6 mW, 63.1 mW of it the SRAMs | 91.0 mW, 64.6 mW of it the SRAMs | 62.9 mW, 40.5 mW of it the SRAMs | 62.5 mW (62.45), 40.5 mW of it the SRAMs |
 | Power on the idle-heavy case (`gaps`, own) | release 1.3: 20% below the grade | | 87.2 mW | 58.7 mW (32.7% below) | 58.2 mW (own estimate, workload 62.4 mW by the same tables) |
 | Power on the four-user case (`users4`, own) | stated, no goal | | | 60.6 mW | 60.1 mW |
-| Static IR drop, bump model | at most 2% per rail | 1.25% (8.7 mV) | 1.28% (9.0 mV) | 0.88% (6.2 mV) | 1.42% (10.0 mV) |
+| Static IR drop, bump model | at most 2% per rail | 1.25% (8.7 mV) | 1.28% (9.0 mV) | 0.88% (6.2 mV) | 1.25% (8.7 mV) |
 | Latency, sample read to estimate write | exactly 18 cycles | asserted on every word in the RTL | the same RTL | asserted, with the unit gates | asserted, with the unit gates |
-| Per-stage slack (own) | every stage positive | setup +33.1 ps (edge 13), hold +13.8 ps (edge 2) | setup +42.6 ps (edge 7), hold +14.6 ps (edges 1 and 4) | setup +26.5 ps (edge 7), hold +13.4 ps (edge 7) | setup +40.0 ps (edge 7), hold +14.0 ps (edge 12) |
+| Per-stage slack (own) | every stage positive | setup +33.1 ps (edge 13), hold +13.8 ps (edge 2) | setup +42.6 ps (edge 7), hold +14.6 ps (edges 1 and 4) | setup +26.5 ps (edge 7), hold +13.4 ps (edge 7) | setup +40.1 ps (edge 7), hold +14.1 ps (edge 12) |
 | Pipeline register fanout after placement (own) | at most 32 loads | 27 | 24 | 28 | 25 |
 | Iteration, users covered by the lanes | at most 7,800 cycles | 7,783 | 7,783 | 7,783 | 7,783 |
 | Cells at synthesis | about 50,000 | 52,574 (layout keeps release 1.1's 52,802) | 53,868 | 53,558 | 54,185 |
 | Spare cells | release 1.1's 182 in 13 groups | 179 left, 3 used | 182 in 13 groups, at placement | 182 in 13 groups, at placement | 182 in 13 groups, at placement |
 | ID register | tells implementations apart | 0x5945_1201 | 0x5945_1211 | 0x5945_1311 | 0x5945_1411 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF FAIL on the working build: the three faults of the two missed own checks fail on the clean design, and the views were not yet committed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS on the working build (30 passed, faults 11 of 11); the release run at the release bars is to come |
 
 ## Status
 
 Release 1.4's release run, which rebuilds every configuration from one clean
-checkout, is still to come, and its figures above come from the working build at commit
-d201ad8. What each implementation closed is given in the following table.
-[doc/release_notes.rst](doc/release_notes.rst) gives each change with its reasons, its
-release run and its figures beyond the table above.
+checkout at the release bars, is still to come, and its figures above come from the
+working build at commit 165a71a. What each implementation closed is given in the
+following table. [doc/release_notes.rst](doc/release_notes.rst) gives each change with
+its reasons, its release run and its figures beyond the table above.
 
 | Implementation | Closed |
 |---|---|
 | Release 1.2 | The ID register tells release 1.2 from the earlier releases, and the spare cells have carried a change in the metal layers alone |
 | Grade | A 1.125 GHz implementation that a parent takes in place of release 1.2, with an ID of its own |
 | Release 1.3 | About 31% less power than the grade on the workload, with the same function, clocks, die and pins |
-| Release 1.4 | The setup margin that release 1.3 lost: +43.3 ps at SS against +31.2 ps, at 7.9% SLVT against 18.0% and 62.5 mW against 62.9 mW. Its hold buffers (3,662 against 4,449) and the spread of its gated groups at FF (14.9 ps) still miss their own limits |
+| Release 1.4 | The setup margin that release 1.3 lost (+42.7 ps at SS against +31.2 ps), every gated register group within 8.3 ps of the others at SS and 7.1 ps at FF, 3,237 hold buffers against the grade's 3,584, at 8.0% SLVT and 62.5 mW |
 
-`signoff/pending` holds release 1.4's two missed own checks, the gated groups' spread
-at FF and the hold buffers, with their figures and causes, and the three faults of
-these checks, which fail on the clean design too. The limits that stay open, among them the
-six mutants that survive, the SRAM views that make every power figure an estimate and
-the checks that CI leaves to sign-off, are given in
+`signoff/pending` holds no rows. The limits that stay open, among them release 1.4's
+release run, the six mutants that survive, the SRAM views that make every power figure
+an estimate and the checks that CI leaves to sign-off, are given in
 [doc/known_limits.rst](doc/known_limits.rst).
 
 ## Build and test
