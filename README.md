@@ -119,9 +119,9 @@ them run in `make signoff` and `make release`.
 | Routed layout, GDS, views, LEF comparison | sign-off | sign-off | sign-off | sign-off | sign-off | sign-off |
 | Whole sign-off and the own checks on the routed database | sign-off | sign-off | sign-off | sign-off | sign-off | sign-off |
 
-CI (`bash .ci/run`) passed from a clean clone of d201ad8 with an empty HOME in 17 min
-23 s, with a whole sign-off of release 1.4 running beside it, so not on an idle
-machine.
+CI (`bash .ci/run`) passed from a clean clone of 6f88796 with an empty HOME and an
+environment holding only PATH in 14 min 18 s (857.6 s), on a machine with nothing else
+running.
 
 `make release` rebuilds every result from a clean checkout in one make. It builds
 release 1.0, the grade, release 1.3 and release 1.4 side by side, release 1.1 on release
