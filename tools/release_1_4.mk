@@ -302,6 +302,31 @@ r14_worst_paths:
 	python3 flow/worst_paths.py build/signoff/yushan_est_1_4 --output $(R14_BUILD)/reports/worst_paths.rst
 	@echo "wrote $(R14_BUILD)/reports/worst_paths.rst"
 
+# Worst setup slack at SS of each path class in the grade, release 1.3 and
+# release 1.4, read on each routed database with its last sign-off's SS
+# extraction. Not among the own checks: a report for the run record.
+.PHONY: r14_path_classes
+R14_CLASS_BUILDS := yushan_est_1125:flow/grade_1125.tcl yushan_est_1_3:flow/release_1_3.tcl \
+                    yushan_est_1_4:flow/release_1_4.tcl
+
+r14_path_classes:
+	@for entry in $(R14_CLASS_BUILDS); do \
+	  name=$${entry%%:*}; settings=$${entry#*:}; \
+	  for file in build/$$name/9_final.odb build/signoff/$$name/parasitics/SS.spef; do \
+	    test -e $$file || { echo "$$file is missing: run the sign-off of $$name"; exit 1; }; done; \
+	done
+	mkdir -p $(R14_BUILD)/reports $(R14_LOGS)
+	@for entry in $(R14_CLASS_BUILDS); do \
+	  name=$${entry%%:*}; settings=$${entry#*:}; \
+	  BUILD_DIR=build/$$name NETLIST=build/$$name/synth/yushan_est.v SDC_FILES=$(R14_SDC) \
+	    SHIFT_SDC_FILES=$(R14_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) GRADE_SETTINGS=$$settings \
+	    CLASS_DB=build/$$name/9_final.odb CLASS_SPEF=build/signoff/$$name/parasitics/SS.spef \
+	    CLASS_REPORT=$(R14_BUILD)/reports/path_classes_$$name.rpt \
+	    $(LAYPNR) -exit flow/path_classes.tcl > $(R14_LOGS)/path_classes_$$name.log 2>&1 \
+	    || { tail -20 $(R14_LOGS)/path_classes_$$name.log; exit 1; }; \
+	  cat $(R14_BUILD)/reports/path_classes_$$name.rpt; \
+	done
+
 signoff_1_4: r14_final r14_gds r14_views
 	$(call run_begin,$(R14_CONFIG))
 	$(SLOT) $(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); $(call run_result,signoff)
