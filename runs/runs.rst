@@ -135,6 +135,16 @@ detailed router's violation count.
      - 0
      - 62,638 cells, 53.4%
      - `11_release_1_3.rst`_
+   * - 12
+     - a63d264 (release 1.4), gated groups clocked with the ungated registers
+     - Clean rebuild, six configurations SIGNOFF PASS at the release bars
+     - +42.7
+     - 0
+     - +12.5
+     - 1 edge one track over, 0 short
+     - 0
+     - 61,017 cells, 53.4%
+     - `12_release_1_4.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -147,3 +157,4 @@ detailed router's violation count.
 .. _09_release_1_2.rst: 09_release_1_2.rst
 .. _10_grade_1125.rst: 10_grade_1125.rst
 .. _11_release_1_3.rst: 11_release_1_3.rst
+.. _12_release_1_4.rst: 12_release_1_4.rst
