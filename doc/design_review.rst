@@ -529,7 +529,8 @@ table in the same form as section 1.
      - Serious
      - Every new step of ``cts.tcl``, ``route.tcl`` and ``scan_stitch.tcl`` is
        switched on from release 1.4's settings alone.
-     - The five earlier DEFs rebuilt with their recorded MD5s after each change.
+     - The five earlier DEFs rebuilt with their recorded MD5s after each change and
+       in run 12, the release run.
    * - Q5
      - Moving the grade's and release 1.3's placements out of CI takes their early
        sign-off with them.
@@ -541,7 +542,8 @@ table in the same form as section 1.
      - Minor
      - The unit gates are tapped first, the SRAM taps after, and all are aimed again
        together. The SRAM lead is aimed at FF.
-     - ``r14_groups`` lists each SRAM's lead over its writers (37 to 56 ps at FF).
+     - ``r14_groups`` lists each SRAM's lead over its writers (38.5 to 55.9 ps at FF
+       in run 12).
    * - Q7
      - Freed for every repair, the HB delay cells became port buffers and setup
        rebuffers, and the wider setup repair took a port's buffer out.

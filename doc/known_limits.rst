@@ -7,8 +7,8 @@ Yushan-EST Known Limits
 
 Yushan-EST is released as six implementations of one design. Releases 1.0 to 1.3 and
 the 1.125 GHz grade ended in SIGNOFF PASS at the release bars in their release runs
-(runs 7 to 11, release 1.3 after its fault was mended). Release 1.4 has been signed off
-on its working build only (section 4.8). The limits below remain in them. Each is also written down where it
+(runs 7 to 11, release 1.3 after its fault was mended), and release 1.4 with all six
+configurations in run 12. The limits below remain in them. Each is also written down where it
 applies, in the specification, the interface or the run record that is named.
 
 2. Models and estimates
@@ -180,12 +180,12 @@ the root.
 4.8 Release 1.4's open items
 ----------------------------
 
-The release 1.4 figures of the README come from a sign-off of the working build at
-commit 165a71a, not from a release run, which is still to come. That sign-off was run
-with ``--record`` outside the run guard, because a record run writes
-``runs/signoff.csv`` into the checkout and the guard fails any run whose checkout
-changes. A release run that rebuilds the same layout writes the same figures, so its
-checkout stays clean.
+Release 1.4's rows of ``runs/signoff.csv`` were written by a sign-off of the working
+build at commit 165a71a with ``--record``, outside the run guard, because a record run
+writes ``runs/signoff.csv`` into the checkout and the guard fails any run whose
+checkout changes, and sign-off refuses ``--record`` with ``--release``. The release run
+(run 12) rebuilt the same DEF and compared its figures with those rows; it did not
+write them.
 
 The taps are aimed again on the routed database, and the spread of the group means
 that this leaves at SS (8.3 ps, limit 10 ps) is set by the residual estimator's and

@@ -20,7 +20,7 @@ Release      Commit      Run          Configuration    Build folder           ID
 1.2          430a52b     9            yushan_est_1_2   build/yushan_est_1_2   0x5945_1201  views/1_2
 Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x5945_1211  views/1125
 1.3          44e9f18     11           yushan_est_1_3   build/yushan_est_1_3   0x5945_1311  views/1_3
-1.4          165a71a     working      yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
+1.4          a63d264     12           yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
 ===========  ==========  ===========  ===============  =====================  ===========  ==========
 
 The integrator's notes are section 7 of the interface. The specification gives
@@ -320,13 +320,23 @@ commit. A release records its commit when it starts and fails if the checkout ch
 before its last verdict, a second make cannot run in the same build folder while a
 release runs, and the exit status comes from that run's own sign-offs and checks.
 
-Release 1.4's release run is still to come. The working build at commit 165a71a was
-signed off with ``signoff run signoff/yushan_est_1_4.toml -j 8 --record``, outside the
-run guard, since the record is written into the checkout: SIGNOFF PASS, 30 checks
-passed, faults 11 of 11 (``r14_group_late``, ``r14_hold_buffers_over`` and
-``r14_hold_buffer_inverted`` among them), rebuilt 5 of 5, goals 5 of 5, setup +42.7
-ps at SS, hold +12.5 ps at FF, 62.45 mW and 1.25% of IR drop (estimates). The own
-checks that ``signoff_1_4`` runs after it passed on the same database. The run's
-figures are release 1.4's rows of ``runs/signoff.csv``, and its excerpts are in
-``runs/1_4_working_build.rst``. A run with ``--release`` and ``--record`` together is
-refused by sign-off, so the release run compares against these rows.
+Release 1.4 is commit a63d264. Its working build at commit 165a71a, whose stages and
+DEFs a63d264 keeps, was signed off with ``signoff run signoff/yushan_est_1_4.toml -j 8
+--record``, outside the run guard, since the record is written into the checkout:
+SIGNOFF PASS, faults 11 of 11 (``r14_group_late``, ``r14_hold_buffers_over`` and
+``r14_hold_buffer_inverted`` among them). Its figures are release 1.4's rows of
+``runs/signoff.csv``, and its excerpts are in ``runs/1_4_working_build.rst``. A run
+with ``--release`` and ``--record`` together is refused by sign-off, so the release run
+compares against these rows.
+
+Release 1.4's release run (run 12, ``runs/12_release_1_4.rst``) rebuilt all six
+configurations in one ``make release`` from a clean clone of a63d264, with the locked
+files beside it and an empty HOME, at most two sign-offs side by side. The six DEFs
+came out with runs 7 to 11's MD5s and the working build's (release 1.4
+2099bd49b35a981773591201d45062e8). All six
+sign-offs ended in SIGNOFF PASS at the release bars, each lock item
+passing, and every own check passed on its database. Release 1.4's sign-off read the
+working build's figures again (setup +42.7 ps at SS, hold +12.5 ps at FF, 62.45 mW,
+1.25% of IR drop, estimates), and its record item found them equal to its rows. The
+run ended by itself after 4 h 4 min with ``RUN PASS``, exit status 0 and the checkout
+unchanged.

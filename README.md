@@ -13,7 +13,7 @@ ports, registers and the integrator's notes (section 7) are in
 [doc/release_notes.rst](doc/release_notes.rst), and the limits that remain are in
 [doc/known_limits.rst](doc/known_limits.rst).
 
-![Routed layout of release 1.4, working build at commit 165a71a](doc/images/layout_1_4.png)
+![Routed layout of release 1.4, run 12 at commit a63d264](doc/images/layout_1_4.png)
 
 ## Implementations
 
@@ -38,15 +38,15 @@ The figures of release 1.2 come from run 9 ([runs/09_release_1_2.rst](runs/09_re
 a clean checkout of commit 430a52b rebuilt by `make release`, those of the grade from
 run 10 ([runs/10_grade_1125.rst](runs/10_grade_1125.rst)), commit 9305203, and those of
 release 1.3 from run 11 ([runs/11_release_1_3.rst](runs/11_release_1_3.rst)), commit
-44e9f18. Those of release 1.4 come from a sign-off of the working build at commit
-165a71a (`signoff run` with `--record`, excerpts in
-[runs/1_4_working_build.rst](runs/1_4_working_build.rst)), since its release run is
-still to come. The figures that the
+44e9f18. Those of release 1.4 come from run 12
+([runs/12_release_1_4.rst](runs/12_release_1_4.rst)), a clean checkout of commit
+a63d264 rebuilt by `make release`, which signed all six configurations off at the
+release bars. The figures that the
 project's own scripts give are marked (own). Every power and IR-drop figure is an
 estimate, since it rests on the SRAMs' typical-only Liberty view and the 4 mW estimate
 of each SRAM.
 
-| Target | Limit | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) | Release 1.4, 1.125 GHz (working build, 165a71a) |
+| Target | Limit | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) | Release 1.4, 1.125 GHz (run 12) |
 |---|---|---|---|---|---|
 | Clock `clk` at SS, 0.63 V, 100 C | 941.17 ps (release 1.2) or 888.88 ps, and at least +40 ps of setup for release 1.4 | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) | setup +31.2 ps (TT +177.3, FF +235.1) | setup +42.7 ps (TT +169.9, FF +236.9) |
 | Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) | +12.3 ps (SS +29.1, TT +18.9) | +12.5 ps (SS +31.7, TT +20.5) |
@@ -72,13 +72,13 @@ of each SRAM.
 | Cells at synthesis | about 50,000 | 52,574 (layout keeps release 1.1's 52,802) | 53,868 | 53,558 | 54,185 |
 | Spare cells | release 1.1's 182 in 13 groups | 179 left, 3 used | 182 in 13 groups, at placement | 182 in 13 groups, at placement | 182 in 13 groups, at placement |
 | ID register | tells implementations apart | 0x5945_1201 | 0x5945_1211 | 0x5945_1311 | 0x5945_1411 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS on the working build (30 passed, faults 11 of 11); the release run at the release bars is to come |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars |
 
 ## Status
 
-Release 1.4's release run, which rebuilds every configuration from one clean
-checkout at the release bars, is still to come, and its figures above come from the
-working build at commit 165a71a. What each implementation closed is given in the
+Release 1.4 is commit a63d264. Its release run (run 12) rebuilt all six
+configurations from one clean checkout, every DEF with its recorded MD5, and every
+sign-off and own check passed. What each implementation closed is given in the
 following table. [doc/release_notes.rst](doc/release_notes.rst) gives each change with
 its reasons, its release run and its figures beyond the table above.
 
@@ -89,8 +89,8 @@ its reasons, its release run and its figures beyond the table above.
 | Release 1.3 | About 31% less power than the grade on the workload, with the same function, clocks, die and pins |
 | Release 1.4 | The setup margin that release 1.3 lost (+42.7 ps at SS against +31.2 ps), every gated register group within 8.3 ps of the others at SS and 7.1 ps at FF, 3,237 hold buffers against the grade's 3,584, at 8.0% SLVT and 62.5 mW |
 
-`signoff/pending` holds no rows. The limits that stay open, among them release 1.4's
-release run, the six mutants that survive, the SRAM views that make every power figure
+`signoff/pending` holds no rows. The limits that stay open, among them the six
+mutants that survive, the SRAM views that make every power figure
 an estimate and the checks that CI leaves to sign-off, are given in
 [doc/known_limits.rst](doc/known_limits.rst).
 
