@@ -119,8 +119,8 @@ them run in `make signoff` and `make release`.
 | Routed layout, GDS, views, LEF comparison | sign-off | sign-off | sign-off | sign-off | sign-off | sign-off |
 | Whole sign-off and the own checks on the routed database | sign-off | sign-off | sign-off | sign-off | sign-off | sign-off |
 
-CI (`bash .ci/run`) passed from a clean clone of 6f88796 with an empty HOME and an
-environment holding only PATH in 14 min 18 s (857.6 s), on a machine with nothing else
+CI (`bash .ci/run`) passed from a clean clone of a97fe30 with an empty HOME and an
+environment holding only PATH in 12 min 20 s (739.6 s), on a machine with nothing else
 running.
 
 `make release` rebuilds every result from a clean checkout in one make. It builds
