@@ -213,10 +213,7 @@ and by 7 x slope from pair 120 to pair 121, plus slope for the pair's second ton
 
 Each lane's estimator accumulates over the whole pass, in 30-bit signed accumulators:
 
-- K_v = (rne(sum over s of P[u][s] P[v][s] prI, 2), rne(sum over s of P[u][s] P[v][s] prQ, 2))
-  for every other user v of the frame, exact;
-- d[s] = pr[s] - sum over v of P[u][s] P[v][s] K_v, exact;
-- c[u][s] += rs(d[s] x conj(H), 15, 18) for every antenna and tone, with the tone's H;
+- c[u][s] += rs(pr[s] x conj(H), 15, 18) for every antenna and tone, with the tone's H;
 - g[u] += rs(H[u][a][n + 1] x conj(H[u][a][n]), 15, 18) for every pair and antenna, with
   n the pair's first tone.
 
@@ -232,8 +229,27 @@ No accumulator can overflow: a pass adds at most 1,936 terms of at most 2^17.
 3.7 Phase update
 ----------------
 
-After a pass, each of its users u takes cpe[u][s] = cpe[u][s] + A(c[u][s]) for s = 0 to 3
-and slope[u] = slope[u] + A(g[u]), mod 2^24. A is a vectoring CORDIC.
+After a pass, the other users of the frame are taken out of each pass user's symbol
+correlations, and then each of the pass's users u takes cpe[u][s] = cpe[u][s] +
+A(c[u][s]) for s = 0 to 3 and slope[u] = slope[u] + A(g[u]), mod 2^24. A is a vectoring
+CORDIC.
+
+The removal starts from t[s] = c[u][s] and runs over every other user v of the frame in
+increasing order, with the phases as they stand when the pass ends (a user whose pass
+came earlier in the iteration has already been updated):
+
+- b[s] = P[u][s] P[v][s] (cos, sin) of (cpe[v][s] - cpe[u][s]) mod 2^24, from the table
+  of section 3.3;
+- mean = (rne(sum of bI, 2), rne(sum of bQ, 2)), and e[s] = b[s] - mean, exact;
+- norm = max(2^30 - meanI^2 - meanQ^2, 2^26), and recip = floor(2^44 / norm);
+- proj = (rs(sum of (eI cI + eQ cQ), 17, 32), rs(sum of (eI cQ - eQ cI), 17, 32)), with the
+  sums over s of e[s] and c[u][s];
+- w = (rs(projI recip, 14, 32), rs(projQ recip, 14, 32));
+- t[s] = t[s] - rs(b[s] x w, 15, 32) for s = 0 to 3, exact.
+
+Then c[u][s] = (sat(tI[s], 30), sat(tQ[s], 30)). A frame with one user skips the step.
+
+The CORDIC works as follows:
 
 - X and Y are the correlation's I and Q sign-extended to 32 bits, and Z = 0.
 - If X < 0, X and Y are negated and Z = 2^23.
@@ -244,14 +260,27 @@ and slope[u] = slope[u] + A(g[u]), mod 2^24. A is a vectoring CORDIC.
 Shifts are arithmetic. ATAN[i] = round(atan(2^-i) / 2 pi x 2^24), rounded half to even.
 
 Because the correlation of each symbol is taken against the four-symbol mean H, the
-symbol phases converge to the offsets relative to their mean. The other users' combines
-are removed from d before the correlation. Without that step their channels leak into
-the correlation with a different sign on each symbol, and with two users the phase
-differences drifted further from the truth at every iteration. With four users on four
-symbols no phase can be estimated, and d is exactly H, so the phases stay where they
-are. The slope takes the
-adjacent-tone phase step of the channel estimate, which includes the channel's mean
-delay as well as the sampling offset.
+symbol phases converge to the offsets relative to their mean. In lane u another user v
+turns by its own phase less user u's estimate, so its part of the correlation follows
+b[s] from symbol to symbol once v's estimate has settled. The removal fits that pattern,
+together with the constant part that is user u's own, to the four correlations by least
+squares and takes the fitted part of v away, where norm / 2^30 is one less the squared
+magnitude of the pattern's mean. With two users whose carrier offsets differ, the largest
+error of a user's symbol phases against its symbol 0 then grows by no more than 0.0002
+cycles from one iteration to the next and is within 0.005 cycles after three iterations, at
+40 dB SNR or without noise and with offsets of up to 0.05 cycles a symbol (the model's
+checks hold every frame of this kind that they run to these figures). The component of
+user u's phases along P[u][s] P[v][s] is taken for v's, so with three users only part of
+each pattern is estimated, and with four users on four symbols no phase can be estimated
+and the phases stay where they are. The slope takes the adjacent-tone phase step of the
+channel estimate, which includes the channel's mean delay as well as the sampling offset.
+
+Releases 1.0 to 1.4 take each other user v out of every tone's samples as a combine held
+constant over the four symbols, d[s] = pr[s] - sum over v of P[u][s] P[v][s] K_v with K_v =
+rne(sum over s of P[u][s] P[v][s] pr[s], 2), and correlate d[s] in place of pr[s]. The part
+of v that turns from symbol to symbol stays in d, so with two users whose carrier offsets
+differ the symbol phases move away from the truth with the iterations. The reference model
+keeps that removal as an option for the expected files of those releases.
 
 3.8 Image coefficient update
 ----------------------------
@@ -851,17 +880,17 @@ fraction of cycles in which the SRAM is idle. The bench's workload was run on re
 fractions of the following table. The workload uses one lane, so three channel SRAMs
 are never enabled.
 
-=================  ================  ================  =================
-SRAM               Enabled, workload  Enabled, gaps     Saving, workload
-=================  ================  ================  =================
-sample_ram_0 to 3  23.20% each       19.28% each       2.33 mW each
-chan_ram_0         3.81%             2.96%             2.91 mW
-chan_ram_1         0%                0.99%             3.03 mW
-chan_ram_2         0%                0.49%             3.03 mW
-chan_ram_3         0%                0%                3.03 mW
-resid_ram          3.81%             2.96%             2.91 mW
-All nine                                               24.23 mW
-=================  ================  ================  =================
+=================  =================  =============  ================
+SRAM               Enabled, workload  Enabled, gaps  Saving, workload
+=================  =================  =============  ================
+sample_ram_0 to 3  23.20% each        19.28% each    2.33 mW each
+chan_ram_0         3.81%              2.96%          2.91 mW
+chan_ram_1         0%                 0.99%          3.03 mW
+chan_ram_2         0%                 0.49%          3.03 mW
+chan_ram_3         0%                 0%             3.03 mW
+resid_ram          3.81%              2.96%          2.91 mW
+All nine                                             24.23 mW
+=================  =================  =============  ================
 
 The grade draws 91.02 mW on the workload at sign-off, so the SRAM gates alone bring it
 to 66.79 mW. The goals of release 1.3 on the workload are at most 81.9 mW (10% below

@@ -15,6 +15,10 @@ import yushan_model as model  # noqa: E402
 
 CYCLE = 1 << 24
 
+# Removal of the other users under test; --removal constant runs the checks on
+# releases 1.0 to 1.4's removal, which the two-user checks must fail
+REMOVAL = "turned"
+
 
 def wrapped(phase):
     phase %= CYCLE
@@ -129,7 +133,8 @@ SLOPE_TOLERANCE = 1000   # phase units per tone, about 6e-5 cycles
 
 
 def check_convergence(uplink, users, check_phases=True, phase_tolerance=PHASE_TOLERANCE):
-    result = model.run_frame(uplink.samples, users, 2, [(0, 0)] * model.ANTENNAS, 2)
+    result = model.run_frame(uplink.samples, users, 2, [(0, 0)] * model.ANTENNAS, 2,
+                             removal=REMOVAL)
     for antenna in range(model.ANTENNAS):
         truth = gen_cases.q15(uplink.imbalance[antenna])
         estimate = result.image[antenna]
@@ -157,12 +162,100 @@ def test_image_two_users():
 
 
 def test_convergence_two_users():
-    # the other user's combine is removed only as well as it is estimated
-    check_convergence(gen_cases.Uplink(902, 2, snr_db=40.0, carrier=0.05, tone_slope=5e-4), 2,
-                      phase_tolerance=0.005)
+    check_convergence(gen_cases.Uplink(902, 2, snr_db=40.0, carrier=0.05, tone_slope=5e-4), 2)
 
 
-def main():
+# ----------------------------------------------------------------------------
+# Two users with opposite offsets over the iterations
+# ----------------------------------------------------------------------------
+
+TWO_USER_TOLERANCE = 0.005   # cycles, after three iterations (specification, section 3.7)
+NOISE_ALLOWANCE    = 0.0002  # cycles that one more iteration may add at the noise floor
+TWO_USER_SEEDS     = [903, 904] + list(range(906, 916))
+OFFSET_STEPS       = (0.004, 0.0055, 0.006)
+
+
+def flat_uplink(seed, offset, amplitude=4000):
+    """Two users on flat channels, turning by +offset and -offset cycles a symbol.
+
+    No image and no noise. Both tones of a pair carry one training sign, and half of
+    the pair and mirror-pair sign products are +1 (section 3.9).
+    """
+    rng = gen_cases.random.Random(seed)
+    users = 2
+    gains = [[gen_cases.cmath.rect(amplitude, rng.uniform(0, 2 * math.pi))
+              for _ in range(model.ANTENNAS)] for _ in range(users)]
+    start = [rng.random() for _ in range(users)]
+    phase = [[start[u] + (offset if u == 0 else -offset) * s for s in range(model.SYMBOLS)]
+             for u in range(users)]
+    half = model.PAIRS // 2
+    lower = [rng.choice((-1, 1)) for _ in range(half)]
+    upper = [lower[half - 1 - k] * (-1) ** (half - 1 - k) for k in range(half)]
+    signs = lower + upper
+    samples = [[[None] * model.TONES for _ in range(model.ANTENNAS)]
+               for _ in range(model.SYMBOLS)]
+    for s in range(model.SYMBOLS):
+        for a in range(model.ANTENNAS):
+            total = sum(gains[u][a] * model.P_MATRIX[u][s]
+                        * gen_cases.cmath.exp(2j * math.pi * phase[u][s]) for u in range(users))
+            for i in range(model.TONES):
+                value = total * signs[i // 2]
+                samples[s][a][i] = (round(value.real), round(value.imag))
+    return samples, phase
+
+
+def phase_errors(samples, phase, users, lanes, removal):
+    """Largest symbol-phase error against symbol 0, in cycles, after each of three iterations."""
+    trace = model.Trace(samples=False)
+    model.run_frame(samples, users, 3, [(0, 0)] * model.ANTENNAS, lanes, trace, removal)
+    cpe = [[0] * model.SYMBOLS for _ in range(users)]
+    errors = []
+    for iteration in range(3):
+        for record in trace.angles:
+            if record["iteration"] == iteration and record["kind"].startswith("cpe"):
+                cpe[record["user"]][int(record["kind"][3:])] = record["new"]
+        worst = 0.0
+        for user in range(users):
+            for symbol in range(1, model.SYMBOLS):
+                truth = round((phase[user][symbol] - phase[user][0]) * CYCLE)
+                error = wrapped(cpe[user][symbol] - cpe[user][0] - truth) / CYCLE
+                worst = max(worst, abs(error))
+        errors.append(worst)
+    return errors
+
+
+def two_user_frames():
+    for offset in OFFSET_STEPS:
+        yield f"flat {offset}", flat_uplink(1, offset)
+    for seed in TWO_USER_SEEDS:
+        uplink = gen_cases.Uplink(seed, 2, snr_db=40.0, carrier=0.05, tone_slope=5e-4)
+        yield f"seed {seed}", (uplink.samples, uplink.phase)
+
+
+def check_two_users(removal):
+    failures = []
+    for name, (samples, phase) in two_user_frames():
+        for lanes in (1, 2):
+            errors = phase_errors(samples, phase, 2, lanes, removal)
+            grows = any(later > earlier + NOISE_ALLOWANCE
+                        for earlier, later in zip(errors, errors[1:]))
+            if grows or errors[-1] > TWO_USER_TOLERANCE:
+                failures.append(f"{name}, {lanes} lane(s): "
+                                + ", ".join(f"{value:.4f}" for value in errors))
+    assert not failures, "phase error over iterations 1, 2, 3: " + "; ".join(failures)
+
+
+def test_two_users_over_iterations():
+    check_two_users(REMOVAL)
+
+
+def main(argv):
+    global REMOVAL
+    if argv[:1] == ["--removal"] and len(argv) == 2 and argv[1] in model.REMOVALS:
+        REMOVAL = argv[1]
+    elif argv:
+        print(f"usage: test_model.py [--removal {'|'.join(model.REMOVALS)}]")
+        return 2
     tests = [(name, value) for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]
     failures = 0
@@ -177,4 +270,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv[1:]))

@@ -13,19 +13,20 @@ Arithmetic helpers (integers only):
     image_update(beta, corr, power)       (new beta, ratio, reciprocal fields)
 
 Frame:
-    run_frame(samples, users, iterations, image_init, num_lanes, trace=None)
+    run_frame(samples, users, iterations, image_init, num_lanes, trace=None, removal="turned")
         samples[s][a][i] holds (I, Q) of symbol s, antenna a, tone index i.
+        removal="constant" takes the other users out as releases 1.0 to 1.4 do.
         Returns a FrameResult: beats (data, user, resid, last), cpe[u][s],
         slope[u], image[a], channel and residual words and saturation counts.
     Trace(samples=True)
         Passed as trace=, it records per sample (y, ym, m, z, theta, sin, cos,
-        r, pr, q), per tone (H, R), per pass (c, g, C, Pw), every CORDIC angle
-        with its stages and every image ratio. Trace.write(handle) prints them.
+        r, pr, q), per tone (H, R), per pass (c, g, C, Pw), every removal of
+        another user, every CORDIC angle with its stages and every image ratio. Trace.write(handle) prints them.
 
 Case files:
     beats_to_samples, samples_to_beats, read_case, write_case_expected
     python3 model/yushan_model.py --case tests/cases/NAME
-    python3 model/yushan_model.py --check-all
+    python3 model/yushan_model.py --check-all [--removal constant]
     python3 model/yushan_model.py --case tests/cases/NAME --trace FILE [--frame K]
 """
 
@@ -51,6 +52,10 @@ PHASE_BITS   = 24
 PHASE_MASK   = (1 << PHASE_BITS) - 1
 ACC_BITS     = 30
 CORDIC_STEPS = 16
+WIDE_BITS    = 32
+NORM_FLOOR   = 1 << 26
+RECIP_SHIFT  = 44
+REMOVALS     = ("turned", "constant")
 
 P_MATRIX = [
     [1, -1, 1, 1],
@@ -70,6 +75,7 @@ SATURATION_KEYS = (
     "rotation",
     "combine",
     "correlation",
+    "removal",
     "neighbour",
     "residual_product",
     "residual_combine",
@@ -185,6 +191,52 @@ def image_update(beta, corr, power, counts=None):
     return new_beta, ratio, fields
 
 
+def remove_others(user, users, corr, cpe, counts=None, records=None):
+    """Other users of the frame taken out of user's symbol correlations (section 3.7)."""
+    total = [list(value) for value in corr]
+    for other in range(users):
+        if other == user:
+            continue
+
+        # the other user's code, turned by the phase difference of the estimates
+        code = []
+        for symbol in range(SYMBOLS):
+            sin, cos = sincos((cpe[other][symbol] - cpe[user][symbol]) & PHASE_MASK)
+            sign = P_MATRIX[user][symbol] * P_MATRIX[other][symbol]
+            code.append((sign * cos, sign * sin))
+        mean = (rne(sum(v[0] for v in code), 2), rne(sum(v[1] for v in code), 2))
+        centred = [(v[0] - mean[0], v[1] - mean[1]) for v in code]
+        norm = max((1 << 30) - mean[0] * mean[0] - mean[1] * mean[1], NORM_FLOOR)
+        recip = (1 << RECIP_SHIFT) // norm
+
+        # the other user's combine against the centred code
+        sum_i = sum(e[0] * x[0] + e[1] * x[1] for e, x in zip(centred, corr))
+        sum_q = sum(e[0] * x[1] - e[1] * x[0] for e, x in zip(centred, corr))
+        proj = (rs(sum_i, 17, WIDE_BITS), rs(sum_q, 17, WIDE_BITS))
+        weight = (rs(proj[0] * recip, 14, WIDE_BITS), rs(proj[1] * recip, 14, WIDE_BITS))
+
+        terms = []
+        for symbol in range(SYMBOLS):
+            b_i, b_q = code[symbol]
+            term = (rs(b_i * weight[0] - b_q * weight[1], 15, WIDE_BITS),
+                    rs(b_i * weight[1] + b_q * weight[0], 15, WIDE_BITS))
+            total[symbol][0] -= term[0]
+            total[symbol][1] -= term[1]
+            terms.append(term)
+        if records is not None:
+            records.append({"user": user, "other": other, "code": code, "mean": mean,
+                            "norm": norm, "recip": recip, "proj": proj, "weight": weight,
+                            "terms": terms})
+
+    result = []
+    for value in total:
+        limited = [sat(value[0], ACC_BITS), sat(value[1], ACC_BITS)]
+        if counts is not None:
+            counts["removal"] += (limited[0] != value[0]) + (limited[1] != value[1])
+        result.append(limited)
+    return result
+
+
 # ----------------------------------------------------------------------------
 # Trace
 # ----------------------------------------------------------------------------
@@ -197,6 +249,7 @@ class Trace:
         self.samples = []
         self.tones = []
         self.sums = []
+        self.removals = []
         self.angles = []
         self.ratios = []
 
@@ -207,6 +260,8 @@ class Trace:
             handle.write("tone " + _fields(record) + "\n")
         for record in self.sums:
             handle.write("sums " + _fields(record) + "\n")
+        for record in self.removals:
+            handle.write("removal " + _fields(record) + "\n")
         for record in self.angles:
             handle.write("angle " + _fields(record) + "\n")
         for record in self.ratios:
@@ -260,7 +315,9 @@ def clamp_iterations(iterations):
     return iterations if iterations else 1
 
 
-def run_frame(samples, users, iterations, image_init, num_lanes=2, trace=None):
+def run_frame(samples, users, iterations, image_init, num_lanes=2, trace=None,
+              removal="turned"):
+    assert removal in REMOVALS
     users = clamp_users(users)
     iterations = clamp_iterations(iterations)
     assert 1 <= num_lanes <= 3
@@ -359,14 +416,16 @@ def run_frame(samples, users, iterations, image_init, num_lanes=2, trace=None):
                             h_i = rs_count(sum(v[0] for v in pr), 2, 16, "combine")
                             h_q = rs_count(sum(v[1] for v in pr), 2, 16, "combine")
                             pair_h[user].append((h_i, h_q))
-                            # other users' combines taken out of the lane's own samples
-                            others = [v for v in range(users) if v != user]
+                            # releases 1.0 to 1.4 take the other users' combines out
+                            # of the lane's own samples, as constant over the symbols
                             cross = []
-                            for other in others:
-                                signs = [P_MATRIX[user][s] * P_MATRIX[other][s] for s in range(SYMBOLS)]
-                                k_i = rne(sum(signs[s] * pr[s][0] for s in range(SYMBOLS)), 2)
-                                k_q = rne(sum(signs[s] * pr[s][1] for s in range(SYMBOLS)), 2)
-                                cross.append((signs, k_i, k_q))
+                            if removal == "constant":
+                                for other in (v for v in range(users) if v != user):
+                                    signs = [P_MATRIX[user][s] * P_MATRIX[other][s]
+                                             for s in range(SYMBOLS)]
+                                    k_i = rne(sum(signs[s] * pr[s][0] for s in range(SYMBOLS)), 2)
+                                    k_q = rne(sum(signs[s] * pr[s][1] for s in range(SYMBOLS)), 2)
+                                    cross.append((signs, k_i, k_q))
                             for symbol in range(SYMBOLS):
                                 p_i, p_q = pr[symbol]
                                 d_i = p_i - sum(signs[symbol] * k_i for signs, k_i, _ in cross)
@@ -424,6 +483,16 @@ def run_frame(samples, users, iterations, image_init, num_lanes=2, trace=None):
                     "C": [tuple(v) for v in corr_img] if first else None,
                     "Pw": list(corr_pow) if first else None,
                 })
+
+            # other users out, with every estimate as it stands before this update
+            if removal == "turned":
+                records = trace.removals if trace is not None else None
+                removed = {u: remove_others(u, users, corr_c[u], cpe, counts, records)
+                           for u in pass_users}
+                for record in records or []:
+                    record.setdefault("iteration", iteration)
+                    record.setdefault("pass", group)
+                corr_c.update(removed)
 
             # update of the pass's users
             for user in pass_users:
@@ -566,10 +635,10 @@ def expected_lines(results):
     return est, final
 
 
-def check_case(prefix, num_lanes=None, log=sys.stdout):
+def check_case(prefix, num_lanes=None, log=sys.stdout, removal="turned"):
     if num_lanes is None:
         num_lanes = lanes_of_case(prefix)
-    results = [run_frame(samples, users, iterations, image_init, num_lanes)
+    results = [run_frame(samples, users, iterations, image_init, num_lanes, removal=removal)
                for users, iterations, image_init, samples in read_case(prefix)]
     est, final = expected_lines(results)
     failures = 0
@@ -600,7 +669,12 @@ def main(argv):
     parser.add_argument("--case", action="append", default=[],
                         help="case prefix, for example tests/cases/workload")
     parser.add_argument("--check-all", action="store_true",
-                        help="check every case in tests/cases")
+                        help="check every case in the case directory")
+    parser.add_argument("--cases", default=None,
+                        help="case directory of --check-all (default: tests/cases_1_5, or "
+                             "tests/cases with --removal constant)")
+    parser.add_argument("--removal", choices=REMOVALS, default="turned",
+                        help="removal of the other users (constant: releases 1.0 to 1.4)")
     parser.add_argument("--lanes", type=int, help="NUM_LANES (default from the case)")
     parser.add_argument("--trace", help="write the trace of one frame to this file")
     parser.add_argument("--frame", type=int, default=0, help="frame of the case to trace")
@@ -609,7 +683,9 @@ def main(argv):
     prefixes = [prefix[:-len(".cfg.hex")] if prefix.endswith(".cfg.hex") else prefix
                 for prefix in args.case]
     if args.check_all:
-        root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+        folder = "cases" if args.removal == "constant" else "cases_1_5"
+        root = args.cases or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                          "tests", folder)
         prefixes += sorted(path[:-len(".cfg.hex")]
                            for path in glob.glob(os.path.join(root, "*.cfg.hex")))
     if not prefixes:
@@ -620,12 +696,12 @@ def main(argv):
         lanes = args.lanes or lanes_of_case(prefix)
         users, iterations, image_init, samples = read_case(prefix)[args.frame]
         trace = Trace()
-        run_frame(samples, users, iterations, image_init, lanes, trace)
+        run_frame(samples, users, iterations, image_init, lanes, trace, args.removal)
         with open(args.trace, "w") as handle:
             trace.write(handle)
         return 0
 
-    passed = all([check_case(prefix, args.lanes) for prefix in prefixes])
+    passed = all([check_case(prefix, args.lanes, removal=args.removal) for prefix in prefixes])
     return 0 if passed else 1
 
 
