@@ -66,9 +66,10 @@ are both high, the block takes ``frame_users`` and the AXI4-Lite settings (secti
 and starts loading. A ``frame_users`` of 0 is taken as 1, and 5 to 7 as 4.
 
 ``frame_abort`` is sampled in every cycle. While the block loads samples or runs its
-iterations, a high ``frame_abort`` ends the frame. The block returns to idle within a
-few cycles, sends no estimate and gives no ``frame_done``, and sets the ABORTED status
-bit. Every clock gate of the datapath is closed from the 31st cycle after
+iterations, a high ``frame_abort`` ends the frame. A ``frame_abort`` high in the cycle of
+the frame handshake aborts that frame. The block raises ``frame_ready`` in the second
+cycle after the one in which ``frame_abort`` is high, sends no estimate and gives no
+``frame_done``, and sets the ABORTED status bit. Every clock gate of the datapath is closed from the 31st cycle after
 ``frame_ready`` rises (specification, section 8.1). While the block is idle or reading
 out its estimates, ``frame_abort`` is ignored, and a read-out always completes. The
 read-out starts in the cycle after the last update ends, five cycles before
@@ -98,7 +99,8 @@ frame at beat 0, overwriting what was stored, and sets the RESTART status bit.
 
 The estimate port is a valid/ready stream of 256-bit beats. ``est_valid`` stays high, and
 ``est_data``, ``est_user``, ``est_resid`` and ``est_last`` stay unchanged, until the beat
-is accepted. ``est_ready`` may change in any cycle.
+is accepted. ``est_ready`` may change in any cycle. While ``est_ready`` is high, the
+read-out sends one beat per cycle.
 
 The beats of a frame with U users come in the following order.
 
@@ -139,18 +141,20 @@ the block's registers, which the clock tree places within 30 ps of clk's mean ar
 
 The registers are listed in the following table. Offsets are in bytes.
 
-====================  ==========  ======  ========================================================================================
-Offset                Name        Access  Fields
-====================  ==========  ======  ========================================================================================
-0x000                 ID          RO      [31:16] 0x5945, [15:8] VERSION, [7:4] GRADE (see below), [1:0] NUM_LANES
-0x004                 CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
-0x008                 STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO)
-0x010 + 4a            IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset 0
-0x020 + 4a            IMAGE       RO      Antenna a's last image coefficient, I upper, Q lower
-0x040 + 0x20 u + 4 s  CPE         RO      [23:0] user u's last common phase of symbol s
-0x050 + 0x20 u        SLOPE       RO      [23:0] user u's last phase step per tone
-Other                 (none)      RO      Read as 0, writes ignored
-====================  ==========  ======  ========================================================================================
+=================================================  ==========  ======  ========================================================================================
+Offset                                             Name        Access  Fields
+=================================================  ==========  ======  ========================================================================================
+0x000                                              ID          RO      [31:16] 0x5945, [15:8] VERSION, [7:4] GRADE (see below), [1:0] NUM_LANES
+0x004                                              CONTROL     RW      [1:0] ITERATIONS (0 acts as 1), reset value 3
+0x008                                              STATUS      mixed   [0] BUSY (RO), [8] DONE, [9] ABORTED, [10] RESTART (write 1 to clear), [31:16] FRAMES (RO), reset value 0
+0x010 + 4a                                         IMAGE_INIT  RW      [31:16] I, [15:0] Q: antenna a's starting image coefficient, reset value 0
+0x020 + 4a                                         IMAGE       RO      Antenna a's last image coefficient, I upper, Q lower, reset value 0
+0x040 + 0x20 u + 4 s                               CPE         RO      [23:0] user u's last common phase of symbol s, reset value 0
+0x050 + 0x20 u                                     SLOPE       RO      [23:0] user u's last phase step per tone, reset value 0
+Other, and any offset that is not a multiple of 4  (none)      RO      Read as 0, writes ignored
+=================================================  ==========  ======  ========================================================================================
+
+Bits outside the fields read 0, and ITERATIONS reads back as written.
 
 VERSION holds the major release in bits 15 to 12 and the minor release in bits 11 to 8.
 GRADE gives the clock grade of the implementation, 0 for 1.0625 GHz and 1 for
@@ -175,9 +179,12 @@ and releases 1.3 and 1.4 have the grade's function and clocks.
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
 frame is restarted by ``sample_first``. FRAMES counts the frames that ended with their
-estimates and wraps at 2^16. A STATUS read returns the register as it stands at the
-clk_axi edge that takes the read, so a bit set by the block in the same clk_axi cycle
-shows in the next read.
+estimates and wraps at 2^16. A write is stored at the clk_axi edge after the one that
+takes it, and a read returns the registers as they stand just before that edge. DONE is
+set and FRAMES counts at the first clk_axi edge after the end of the cycle in which
+``frame_done`` is high, ABORTED at the first clk_axi edge after the end of the cycle in
+which ``frame_ready`` rises after the abort, and RESTART at the first clk_axi edge after
+the end of the cycle that follows the restarting beat's acceptance.
 
 IMAGE, CPE and SLOPE hold the values after the last update of the last frame. At a
 frame handshake they return to the frame's start values (zero phases, IMAGE_INIT),
@@ -185,7 +192,11 @@ one clk cycle after the handshake. The channel estimates of a frame were formed 
 the phases before its last update. Values of users beyond the frame's count are those
 of the start of the frame (zero phases). An abort stops the pass in progress at once;
 an update that has already started completes and its values show in these registers,
-and an update that has not started when the abort is taken is not run.
+and an update that has not started when the abort is taken is not run. An update runs to
+its end if ``frame_abort`` is first high in its start cycle (cycle 21 of the table in
+section 5 of the specification) or later. It stores its last value at cycle 38, which may
+be after the block is idle again, and until then a read returns the old or the new value
+of each register.
 
 5.4 Requests that meet
 ----------------------
@@ -193,20 +204,20 @@ and an update that has not started when the abort is taken is not run.
 The outcome of every case in which requests meet on one register or resource is given
 in the following table.
 
-==================================================  ==========================================================================
-Case                                                Outcome
-==================================================  ==========================================================================
-Read and write of one address in the same cycle     Both are taken; the read returns the value before the write
-Write of 1 to a status bit as the block sets it     The bit stays set
-Write to CONTROL or IMAGE_INIT during a frame       Stored at once, used from the next frame handshake
-Write to IMAGE_INIT at the frame handshake edge     Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
-Write to CONTROL at the frame handshake edge        Taken by the next frame (CONTROL is read at the handshake)
-Read of IMAGE, CPE or SLOPE as an update stores it  Returns the old or the new value, never a mix of bits
-Write address before write data, or the reverse     The slave waits for both; the order is free
-New read while a read response is pending           Not taken until the response is accepted
-New write while a write response is pending         Not taken until the response is accepted
-Byte strobes                                        Honoured per byte on RW registers
-==================================================  ==========================================================================
+======================================================  ============================================================================
+Case                                                    Outcome
+======================================================  ============================================================================
+Read and write of one address in the same cycle         Both are taken; the read returns the value before the write
+Write of 1 to a status bit as the block sets it         The bit stays set
+Write to CONTROL or IMAGE_INIT during a frame           Stored, and used from the next frame handshake
+Write to IMAGE_INIT stored at the frame handshake edge  Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
+Write to CONTROL stored at the frame handshake edge     Taken by the next frame (CONTROL is read at the handshake)
+Read of IMAGE, CPE or SLOPE as an update stores it      Returns the old or the new value, never a mix of bits
+Write address before write data, or the reverse         The slave waits for both; the order is free
+New read while a read response is pending               Not taken until the response is accepted
+New write while a write response is pending             Not taken until the response is accepted
+Byte strobes                                            Honoured per byte on RW registers and on the write-1-to-clear bits of STATUS
+======================================================  ============================================================================
 
 6. Resets at the ports
 ======================
@@ -227,11 +238,12 @@ s_axi_aresetn  AXI slave and registers at reset values; a pending AXI response i
 Both           As rst_n
 =============  ===========================================================================================================================================
 
-Each reset input passes two synchronizer flip-flops, so a reset acts from the second
-edge of its domain's clock after the input falls and ends at the second edge after it
-rises. Section 7.5 gives the minimum lengths. The readies can first rise at the following
-edges, counted from the rising reset input, and a request that a master holds across
-the reset is taken once they do.
+Each reset input passes two synchronizer flip-flops, so the ports and registers behind a
+reset take their reset values at the third edge of its domain's clock after the input
+falls, and the reset ends at the second edge after it rises. Section 7.5 gives the
+minimum lengths. The readies can first rise at the following edges, counted from the
+rising reset input, and a request that a master holds across the reset is taken once
+they do.
 
 =====================  ======================================  ===============================
 Reset released         Ports                                   Readies can first rise at
@@ -333,23 +345,26 @@ Every register is on one of eight scan chains, shifted on ``clk`` with ``test_mo
 ``scan_en`` at 1 and clk at up to 200 MHz. In test mode every clock gate and the
 divider pass every pulse, so the whole block shifts on one clock. ``test_mode`` must be
 0 and ``scan_en`` 0 in functional operation. Each chain runs from ``scan_in[c]`` to
-``scan_out[c]``. The kit's scan flip-flop has an inverted output only, so each chain of
-1,303 flip-flops delivers its bits inverted. A lockup latch where a chain passes from
-one clock branch to another adds no shift cycle. The chains are given in the following
-table.
+``scan_out[c]``. The kit's scan flip-flop has an inverted output only, so a chain with an
+odd number of flip-flops delivers its bits inverted and one with an even number delivers
+them true. A lockup latch where a chain passes from one clock branch to another adds no
+shift cycle. The chains of each implementation are given in the following table as
+flip-flops, output polarity and lockup latches, as the scan shift check of each routed
+database found them. Releases 1.1 and 1.2 keep release 1.0's chains. The releases from
+1.3 on hold 10,433 flip-flops, nine more than the grade's 10,424.
 
-=====  ===========  ============  ==========  ==============
-Chain  Input        Output        Flip-flops  Lockup latches
-=====  ===========  ============  ==========  ==============
-0      scan_in[0]   scan_out[0]   1,303       1
-1      scan_in[1]   scan_out[1]   1,303       1
-2      scan_in[2]   scan_out[2]   1,303       0
-3      scan_in[3]   scan_out[3]   1,303       0
-4      scan_in[4]   scan_out[4]   1,303       1
-5      scan_in[5]   scan_out[5]   1,303       0
-6      scan_in[6]   scan_out[6]   1,303       0
-7      scan_in[7]   scan_out[7]   1,303       0
-=====  ===========  ============  ==========  ==============
+=====  ===========  ============  ===================  ===================  ===================  ===================
+Chain  Input        Output        Releases 1.0 to 1.2  Grade                Release 1.3          Release 1.4
+=====  ===========  ============  ===================  ===================  ===================  ===================
+0      scan_in[0]   scan_out[0]   1,303, inverted, 1   1,303, inverted, 1   1,305, inverted, 1   1,305, inverted, 1
+1      scan_in[1]   scan_out[1]   1,303, inverted, 1   1,303, inverted, 1   1,304, true, 1       1,304, true, 1
+2      scan_in[2]   scan_out[2]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
+3      scan_in[3]   scan_out[3]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
+4      scan_in[4]   scan_out[4]   1,303, inverted, 1   1,303, inverted, 0   1,304, true, 1       1,304, true, 0
+5      scan_in[5]   scan_out[5]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
+6      scan_in[6]   scan_out[6]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
+7      scan_in[7]   scan_out[7]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
+=====  ===========  ============  ===================  ===================  ===================  ===================
 
 7.7 Hand-off views
 ------------------
@@ -491,8 +506,7 @@ Each SRAM's clock runs only in the cycles in which the SRAM is enabled, and imag
 compensation, the update unit and the estimate stream stop their clocks while idle,
 so the block draws about a third less power than the grade on the workload at
 sign-off (62.9 mW against 91.0 mW, run 11). In the scan modes ``test_mode`` opens
-every gate, as in the earlier releases, and the eight scan chains are stitched as the
-grade's. The power and IR-drop figures are estimates, since they rest on
+every gate, as in the earlier releases. Its eight scan chains are given in section 7.6. The power and IR-drop figures are estimates, since they rest on
 the SRAMs' typical-only Liberty view and the 4 mW estimate of each SRAM.
 
 Release 1.3 holds release 1.1's 182 spares in the same 13 groups and mix, created at
