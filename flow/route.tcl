@@ -79,6 +79,13 @@ repair_timing -hold -hold_margin $hold_margin
 if {[info exists ::hold_cells]} {
     set_dont_use [get_lib_cells $::hold_cells]
 }
+
+# The hold buffers can take back setup that the repair above had won. Where
+# an implementation asks for it (::route_setup_after_hold), setup is
+# repaired once more to the same margin.
+if {[info exists ::route_setup_after_hold]} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 

@@ -287,9 +287,10 @@ proc setup_slack {} {
 # smallest worst spread is kept, the one that moves the group least where
 # two are within 0.2 ps, since every move costs setup on some path. The
 # setup floor is the goal's 40 ps or the start's slack, whichever is lower.
+# Where no configuration keeps the floor, the chain goes back as it was.
 proc aim_gate {name offsets setup_floor} {
     set gate [dict get $::gates $name]
-    set tap   [lindex [gate_taps $gate] 0]
+    lassign [gate_taps $gate] tap had_delay
     set delay [ensure_delay $gate]
     set start_tap   [[$tap getMaster] getName]
     set start_delay [[$delay getMaster] getName]
@@ -323,6 +324,7 @@ proc aim_gate {name offsets setup_floor} {
         return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
     }}} $trials]
 
+    set kept 0
     foreach trial $trials {
         lassign $trial spread distance delay_master tap_master offset
         if {$delay_master eq "none"} {
@@ -333,8 +335,23 @@ proc aim_gate {name offsets setup_floor} {
         }
         $tap swapMaster [$::db findMaster $tap_master]
         if {[setup_slack] >= $setup_floor} {
+            set kept 1
             break
         }
+    }
+    if {!$kept} {
+        set delay_master [expr {$had_delay eq "" ? "none" : $start_delay}]
+        set tap_master   $start_tap
+        set offset       $start
+        set spread       [worst_spread $offsets]
+        if {$delay_master eq "none"} {
+            bypass $tap $delay 1
+        } else {
+            bypass $tap $delay 0
+            $delay swapMaster [$::db findMaster $delay_master]
+        }
+        $tap swapMaster [$::db findMaster $tap_master]
+        puts [format "  %-46s no configuration keeps %.1f ps of setup at SS" [string map {\\ {}} $name] $setup_floor]
     }
     if {$delay_master eq "none"} {
         remove_delay $tap $delay
