@@ -32,9 +32,9 @@ BENCH_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci ci_base ci_1_4 ci_synth ci_benches signoff signoff_base release release_base release_1_1
-.PHONY: release_1_2 release_1125 release_1_3 release_1_4
-.PHONY: formal record record_1125 record_1_3 record_1_4
+.PHONY: equivalence early bench check ci ci_base ci_1_5 ci_synth ci_benches signoff signoff_base release release_base
+.PHONY: release_1125 release_1_3 release_1_4 release_1_5 model_checks
+.PHONY: formal record record_1125 record_1_3 record_1_4 record_1_5
 .PHONY: pictures clean FORCE
 all: synth
 
@@ -43,11 +43,10 @@ include tools/checks.mk
 include tools/power.mk
 include tools/views.mk
 include tools/eco.mk
-include tools/release_eco.mk
-include tools/release_1_2.mk
 include tools/grade_1125.mk
 include tools/release_1_3.mk
 include tools/release_1_4.mk
+include tools/release_1_5.mk
 include tools/power_tables.mk
 include tools/release.mk
 
@@ -90,34 +89,44 @@ early: $(EARLY_DEF)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(BENCH_ONLY) --out build/signoff/bench
 
-# CI runs, in four makes side by side: the lock, design and bench checks of
-# every configuration, with mutants and coverage on release 1.0's RTL and on
-# release 1.4's, the two bases that are built afresh in CI (release 1.0 and
-# release 1.4) through placement, with the equivalence of their placed
-# netlists, their early sign-off and their floorplan and scan targets, and
-# the early sign-off of the grade and release 1.3 on their synthesized
-# netlists. Their placements, releases 1.1's and 1.2's routed stages, the
-# routed views with their LEF comparisons and the other configurations'
-# mutants and coverage run in make signoff.
+# CI runs, in four makes side by side: the model's checks, the lock, design
+# and bench checks of every configuration that make release builds, with
+# mutants and coverage on release 1.0's RTL and on release 1.5's, the two
+# bases that are built afresh in CI (release 1.0 and release 1.5) through
+# placement, with the equivalence of their placed netlists, their early
+# sign-off and their floorplan and scan targets, and the early sign-off of
+# the grade and releases 1.3 and 1.4 on their synthesized netlists. Their
+# placements, the routed views with their LEF comparisons and the other
+# configurations' mutants and coverage run in make signoff.
 CI_BENCH := lock,design,bench
 
 ci:
-	$(MAKE) -j4 ci_base ci_1_4 ci_synth ci_benches
+	$(MAKE) -j4 ci_base ci_1_5 ci_synth ci_benches
 
 ci_base:
 	$(MAKE) -j1 place equivalence early check formal bench
 
-ci_1_4:
-	$(MAKE) -j1 r14_bench r14_place r14_equivalence r14_early r14_check
+ci_1_5:
+	$(MAKE) -j1 r15_bench r15_place r15_equivalence r15_early r15_check
 
 ci_synth:
 	$(MAKE) -j1 grade_synth_early r13_synth_early grade_bench r13_bench BENCH_ONLY=$(CI_BENCH)
 
 ci_benches:
-	$(MAKE) -j1 eco_bench r12_bench BENCH_ONLY=$(CI_BENCH)
+	$(MAKE) -j1 model_checks r14_synth_early r14_bench BENCH_ONLY=$(CI_BENCH)
+
+# The model's self-checks, and the committed expected files of both removals
+# against the model
+model_checks:
+	python3 model/test_model.py
+	python3 model/yushan_model.py --check-all --removal constant
+	python3 model/yushan_model.py --check-all
 
 # Early sign-off of a level that CI doesn't place judges no taps
-.PHONY: grade_synth_early r13_synth_early
+.PHONY: grade_synth_early r13_synth_early r14_synth_early
+
+r14_synth_early: $(R14_BUILD)/synth/yushan_est.v
+	$(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) --early $< --out build/signoff/r14_synth_early
 
 grade_synth_early: $(G_BUILD)/synth/yushan_est.v
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --early $< --out build/signoff/grade_synth_early
@@ -153,14 +162,6 @@ release:
 release_base:
 	+$(call start_run,signoff_base,--release)
 
-# Release 1.1 alone, with release 1.0's database rebuilt as its base
-release_1_1:
-	+$(call start_run,signoff_eco,--release)
-
-# Release 1.2 alone, with both earlier databases rebuilt as its bases
-release_1_2:
-	+$(call start_run,signoff_r12,--release)
-
 # The 1.125 GHz grade alone
 release_1125:
 	+$(call start_run,signoff_1125,--release)
@@ -173,13 +174,19 @@ release_1_3:
 release_1_4:
 	+$(call start_run,signoff_1_4,--release)
 
-# The README's layout pictures of release 1.2, the grade and release 1.3, renewed only here from the last
-# build. The congestion picture stays run 6's, whose routed DEF release 1.0
-# still has, and make congestion_image IMAGE_LABEL=... renews it under build/.
+# Release 1.5 alone
+release_1_5:
+	+$(call start_run,signoff_1_5,--release)
+
+# The layout pictures of the grade and releases 1.3, 1.4 and 1.5, renewed
+# only here from the last build. The congestion picture stays run 6's, whose
+# routed DEF release 1.0 still has, and make congestion_image IMAGE_LABEL=...
+# renews it under build/.
 pictures:
-	cp $(R12_BUILD)/reports/layout.png doc/images/layout.png
 	cp $(G_BUILD)/reports/layout.png doc/images/layout_1125.png
 	cp $(R13_BUILD)/reports/layout.png doc/images/layout_1_3.png
+	cp $(R14_BUILD)/reports/layout.png doc/images/layout_1_4.png
+	cp $(R15_BUILD)/reports/layout.png doc/images/layout_1_5.png
 
 # The update unit's first-pass register read inverted changes no output
 formal:
@@ -187,14 +194,15 @@ formal:
 	cd tb/formal && sby -f update_first.sby -d $(CURDIR)/build/formal/update_first
 	grep -q PASS build/formal/update_first/status
 
-# Renews runs/signoff.csv from whole runs of the three releases, outside CI
-record: final gds views eco_final eco_gds eco_views r12_metal r12_gds r12_views grade_final grade_gds grade_views \
-        r13_final r13_gds r13_views
+# Renews runs/signoff.csv from whole runs of every configuration that make
+# release builds, outside CI
+record: final gds views grade_final grade_gds grade_views r13_final r13_gds r13_views \
+        r14_final r14_gds r14_views r15_final r15_gds r15_views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record
-	$(SIGNOFF) run $(R12_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(R15_CONFIG) -j $(THREADS) --record
 
 # The grade's figures alone
 record_1125: grade_final grade_gds grade_views
@@ -208,7 +216,11 @@ record_1_3: r13_final r13_gds r13_views
 record_1_4: r14_final r14_gds r14_views
 	$(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) --record
 
+# Release 1.5's figures alone
+record_1_5: r15_final r15_gds r15_views
+	$(SIGNOFF) run $(R15_CONFIG) -j $(THREADS) --record
+
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(R12_BUILD) $(G_BUILD) $(R13_BUILD) build/signoff/bench build/signoff/early build/signoff/eco_bench \
-	  build/signoff/r12_bench build/signoff/grade_bench build/signoff/grade_early build/signoff/r13_bench \
-	  build/signoff/r13_early $(R14_BUILD) build/signoff/r14_bench build/signoff/r14_early
+	rm -rf $(BUILD) $(G_BUILD) $(R13_BUILD) $(R14_BUILD) $(R15_BUILD) build/signoff/bench build/signoff/early \
+	  build/signoff/grade_bench build/signoff/grade_synth_early build/signoff/r13_bench build/signoff/r13_synth_early \
+	  build/signoff/r14_bench build/signoff/r14_synth_early build/signoff/r15_bench build/signoff/r15_early
