@@ -69,6 +69,20 @@ yushan_est_1_4,setup_slack_ns,0.042713
 yushan_est_1_4,synth_cells,54185
 yushan_est_1_4,timed_endpoints,48628
 yushan_est_1_4,wire_length_um,648942
+yushan_est_1_5,bench_iteration_cycles,7783
+yushan_est_1_5,cell_area_um2,9931.66
+yushan_est_1_5,core_area_um2,63723.3
+yushan_est_1_5,die_area_um2,65941.8
+yushan_est_1_5,excepted_endpoints,8
+yushan_est_1_5,exceptions,10
+yushan_est_1_5,hold_slack_ns,0.012585
+yushan_est_1_5,max_delays_ns,7.66664
+yushan_est_1_5,period_ns,0.88888
+yushan_est_1_5,power_mw,62.6835
+yushan_est_1_5,setup_slack_ns,0.044912
+yushan_est_1_5,synth_cells,57429
+yushan_est_1_5,timed_endpoints,52354
+yushan_est_1_5,wire_length_um,684380
 yushan_est_eco,bench_iteration_cycles,7783
 yushan_est_eco,cell_area_um2,9146.3
 yushan_est_eco,core_area_um2,63723.3
