@@ -169,12 +169,14 @@ Implementation  VERSION  GRADE  ID read
 1.125 GHz       0x12     1      0x5945_1211
 1.3             0x13     1      0x5945_1311
 1.4             0x14     1      0x5945_1411
+1.5             0x15     1      0x5945_1511
 ==============  =======  =====  ===========
 
 The ID values are those of this block's single lane (NUM_LANES = 1). Releases 1.0 and 1.1
 read alike, so software and production test can tell release 1.2 and the 1.125 GHz
 grade from them but not the two from each other. The grade has release 1.2's function,
-and releases 1.3 and 1.4 have the grade's function and clocks.
+and releases 1.3 and 1.4 have the grade's function and clocks. Release 1.5 has the
+grade's clocks and the repaired function of section 7.13.
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
@@ -194,9 +196,9 @@ of the start of the frame (zero phases). An abort stops the pass in progress at 
 an update that has already started completes and its values show in these registers,
 and an update that has not started when the abort is taken is not run. An update runs to
 its end if ``frame_abort`` is first high in its start cycle (cycle 21 of the table in
-section 5 of the specification) or later. It stores its last value at cycle 38, which may
-be after the block is idle again, and until then a read returns the old or the new value
-of each register.
+section 5 of the specification) or later. It stores its last value at cycle 38, or in
+release 1.5 38 (U - 1) cycles later in a frame of U users, which may be after the block
+is idle again, and until then a read returns the old or the new value of each register.
 
 5.4 Requests that meet
 ----------------------
@@ -255,6 +257,15 @@ s_axi_aresetn          AXI4-Lite                               Third clk_axi edg
 
 After ``rst_n`` the divider passes the first two edges at the full rate and divides from
 the third, so the clk_axi reset ends two clk_axi cycles after the divider starts.
+
+While ``rst_n`` holds the clk domain in reset, the divider passes every clk pulse, and
+clk_axi rises at clk edges that ``axi_phase`` does not mark. In release 1.5 the clk
+domain's reset also holds the AXI4-Lite slave in reset from the clk edge at which it
+takes effect, so the readies and valids are 0 from the cycle in which ``frame_ready``
+falls and no transfer is taken at those edges. Releases 1.0 to 1.4 reset the slave from
+``rst_n`` only through its own synchronizer, two clk edges later. A pending
+``s_axi_bvalid`` or ``s_axi_rvalid`` stays 1 for two more cycles, and a handshake in
+them completes at an edge that ``axi_phase`` does not mark.
 
 7. Integration
 ==============
@@ -350,21 +361,22 @@ odd number of flip-flops delivers its bits inverted and one with an even number 
 them true. A lockup latch where a chain passes from one clock branch to another adds no
 shift cycle. The chains of each implementation are given in the following table as
 flip-flops, output polarity and lockup latches, as the scan shift check of each routed
-database found them. Releases 1.1 and 1.2 keep release 1.0's chains. The releases from
-1.3 on hold 10,433 flip-flops, nine more than the grade's 10,424.
+database found them. Releases 1.1 and 1.2 keep release 1.0's chains. Releases 1.3 and
+1.4 hold 10,433 flip-flops, nine more than the grade's 10,424, and release 1.5 holds
+11,326, with the registers of its removal step (section 7.13).
 
-=====  ===========  ============  ===================  ===================  ===================  ===================
-Chain  Input        Output        Releases 1.0 to 1.2  Grade                Release 1.3          Release 1.4
-=====  ===========  ============  ===================  ===================  ===================  ===================
-0      scan_in[0]   scan_out[0]   1,303, inverted, 1   1,303, inverted, 1   1,305, inverted, 1   1,305, inverted, 1
-1      scan_in[1]   scan_out[1]   1,303, inverted, 1   1,303, inverted, 1   1,304, true, 1       1,304, true, 1
-2      scan_in[2]   scan_out[2]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
-3      scan_in[3]   scan_out[3]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
-4      scan_in[4]   scan_out[4]   1,303, inverted, 1   1,303, inverted, 0   1,304, true, 1       1,304, true, 0
-5      scan_in[5]   scan_out[5]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
-6      scan_in[6]   scan_out[6]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
-7      scan_in[7]   scan_out[7]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0
-=====  ===========  ============  ===================  ===================  ===================  ===================
+=====  ===========  ============  ===================  ===================  ===================  ===================  ===================
+Chain  Input        Output        Releases 1.0 to 1.2  Grade                Release 1.3          Release 1.4          Release 1.5
+=====  ===========  ============  ===================  ===================  ===================  ===================  ===================
+0      scan_in[0]   scan_out[0]   1,303, inverted, 1   1,303, inverted, 1   1,305, inverted, 1   1,305, inverted, 1   1,416, true, 1
+1      scan_in[1]   scan_out[1]   1,303, inverted, 1   1,303, inverted, 1   1,304, true, 1       1,304, true, 1       1,416, true, 1
+2      scan_in[2]   scan_out[2]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0
+3      scan_in[3]   scan_out[3]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,415, inverted, 0
+4      scan_in[4]   scan_out[4]   1,303, inverted, 1   1,303, inverted, 0   1,304, true, 1       1,304, true, 0       1,416, true, 1
+5      scan_in[5]   scan_out[5]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0
+6      scan_in[6]   scan_out[6]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0
+7      scan_in[7]   scan_out[7]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,415, inverted, 0
+=====  ===========  ============  ===================  ===================  ===================  ===================  ===================
 
 7.7 Hand-off views
 ------------------
@@ -528,3 +540,30 @@ through a tap of its own, so that the registers behind it arrive with the ungate
 registers, and each SRAM's clock pin leads the registers that drive its inputs. The
 spare cells are release 1.3's (section 7.11). Their places are given in
 ``build/yushan_est_1_4/reports/6_spares.tsv`` of a build.
+
+7.13 Release 1.5
+----------------
+
+Release 1.5 takes the place of release 1.4, 1.3, the grade or release 1.2 in a parent
+without a change to the floorplan. Its LEF has release 1.4's size and the same 536 PIN
+sections, shapes and layers, with its own obstructions, and its supply pins and bump
+feed points are those of section 7.3. Its views are in ``views/1_5``. It is closed at
+the grade's 888.88 ps, and a parent that clocks it at 1.0625 GHz (941.17 ps) times it
+with the same views and port budgets, which are given in picoseconds (section 1.1), so
+that parent's share of each edge path is 52 ps longer. The ID register reads
+0x5945_1511 (section 5.3).
+
+Release 1.5 has release 1.4's clock gates and taps, and two repairs of the function
+that every earlier implementation lacks. The other users of a frame are taken out of
+each user's symbol correlations after the pass by their codes turned by the phase
+difference of the estimates (specification, section 3.7), so that with two users whose
+carrier offsets differ the symbol phases converge, where in releases 1.0 to 1.4 they
+move away from the truth with the iterations. Each pass of a frame with more than one
+user takes 38 cycles more for each further user (specification, section 5). The clk
+reset also holds the AXI4-Lite slave in reset from the edge at which it takes effect
+(section 6).
+
+Release 1.5 holds 893 flip-flops more than release 1.4, the removal's registers in the
+update unit less the per-tone removal's in the tone estimator, and all are on the scan
+chains of section 7.6. The spare cells are release 1.4's 182 in 13 groups, created at placement.
+Their places are given in ``build/yushan_est_1_5/reports/6_spares.tsv`` of a build.

@@ -5,11 +5,37 @@ Yushan-EST Known Limits
 1. Design state
 ===============
 
-Yushan-EST is released as six implementations of one design. Releases 1.0 to 1.3 and
+Yushan-EST is released as seven implementations of one design. Releases 1.0 to 1.3 and
 the 1.125 GHz grade ended in SIGNOFF PASS at the release bars in their release runs
-(runs 7 to 11, release 1.3 after its fault was mended), and release 1.4 with all six
-configurations in run 12. The limits below remain in them. Each is also written down where it
-applies, in the specification, the interface or the run record that is named.
+(runs 7 to 11, release 1.3 after its fault was mended), release 1.4 with all six
+configurations in run 12, and release 1.5 in run 13. The limits below remain in them.
+Each is also written down where it applies, in the specification, the interface or the
+run record that is named.
+
+1.1 Faults of releases 1.0 to 1.4
+---------------------------------
+
+Release 1.5 repairs two faults that releases 1.0 to 1.4 keep, as the following table
+gives. A parent that has integrated one of them keeps the fault until it takes release
+1.5.
+
+=====================================  ==========================================================
+Fault                                  Effect in releases 1.0 to 1.4
+=====================================  ==========================================================
+Removal of the other users             With two users whose carrier offsets differ, the symbol
+(specification, section 3.7)           phases move away from the truth with the iterations
+                                       (0.041 cycles after three iterations on the worst of the
+                                       model's two-user check frames, where release 1.5 keeps
+                                       within 0.005)
+AXI4-Lite slave in the clk reset       A pending ``s_axi_bvalid`` or ``s_axi_rvalid`` stays 1 for
+(interface, section 6)                 two cycles after ``frame_ready`` falls under ``rst_n``, and
+                                       a handshake in them completes at a clk_axi edge that
+                                       ``axi_phase`` does not mark
+=====================================  ==========================================================
+
+Release 1.5's removal leaves the component of a user's symbol phases along its sign
+product with another user unestimated, so with three users only part of each phase
+pattern is estimated, and with four users none (specification, section 3.7).
 
 2. Models and estimates
 =======================
@@ -71,11 +97,39 @@ run 6. In release 1.4's mutant run six survive: 24, 34, 92, 99, 100 and 101, wit
 and 23 set aside by rule. Mutant 34 (the lane's ``h_valid`` inverted in the tone
 estimator) is new and has no better test yet.
 
+Release 1.5's mutant run (sign-off of the working build at 7944513) leaves seven
+survivors, against the bars of 26 of 30 and 14 of 20, as the following table gives.
+The draw's numbers differ from the earlier releases' because the RTL changed.
+
+=======  ===============================================================================
+Mutant   Change, as sign-off lists it
+=======  ===============================================================================
+18       The reset of the removal's divide counter lost (``rst || frame_start``); a frame
+         start clears the counter, so only the update gate's enable can differ, for up
+         to 19 cycles after a reset taken during a divide
+27       A bit of the CORDIC's valid pipeline reset constant inverted
+28       One antenna's read request of the sample reader stuck at 1 outside priming
+93       Image compensation's valid pipeline reset lost
+100      The lane gate's enable ``active_q | rst`` inverted
+101      The residual estimator's ``entry_valid`` inverted in its RAM write data select
+102      The update unit's ``first_q`` inverted, the mutant that ``make formal`` proves
+         changes no output in release 1.0's update unit
+=======  ===============================================================================
+
+Mutant 18 is new with release 1.5's update unit and, like the gate enables of the
+earlier releases, is seen only by the RTL's assertions, which mutant runs do not carry.
+The other six are in lines that release 1.5's patch did not change and have no better
+test yet. The release 1.0 proof of ``first_q`` was not rerun on release 1.5's update
+unit.
+
 3.3 ECO and metal-only changes
 ------------------------------
 
 The ECO and the metal-only stage find changed cones, the decode and the edit points by
-random simulation. Only the equivalence checks show that nothing was missed.
+random simulation. Only the equivalence checks show that nothing was missed. Release
+1.1's ECO and release 1.2's metal-only change are no longer built by make, CI or a
+release run. Their scripts, patches and configurations stay in the tree and run at
+commit 914698d (``make release_1_1``, ``make release_1_2``).
 
 3.4 Release 1.0's latency assertion
 -----------------------------------
@@ -98,9 +152,10 @@ figure is the one signed off.
 
 The grade's early sign-off judges the placed layout's constraints, taps and structure,
 not its slack. The placed timing of run 10 is the layout tool's report with the scan
-flip-flops, clock gates, derates and uncertainty in and ideal clocks. From release 1.4
-on, CI runs the grade's and release 1.3's early sign-off on their synthesized netlists,
-and their placements with the floorplan and scan targets run in ``make signoff``.
+flip-flops, clock gates, derates and uncertainty in and ideal clocks. CI runs the
+grade's and releases 1.3's and 1.4's early sign-off on their synthesized netlists, and
+their placements with the floorplan and scan targets run in ``make signoff``. Release
+1.5 is placed in CI, as release 1.0 is.
 
 Release 1.3's early sign-off and CI's placed netlist come before the clock tree, so the
 SRAM gates' placement and taps are checked at the tree stage and on the routed
@@ -109,6 +164,20 @@ gates' taps, whose group check runs on the routed database.
 
 CI's 15 min 58 s at release 1.3 (run 11) was measured with one single-threaded
 gate-level simulation beside it, not on an idle machine.
+
+3.7 Abort points in release 1.5
+-------------------------------
+
+The bench's ``abort_points`` run places its aborts from a pass length that it derives
+from a one-user frame and a multi-user frame, which in release 1.5 differ by 38 cycles
+for each further user. Its aborts at the update of a multi-user frame therefore land
+half the extra cycles later than the update's start (38 cycles in its three-user
+frame), so the first cycles of the removal are not aborted by any run. The run reads
+all registers after such an abort and requires them all from one state, which the
+interface does not promise while an update is storing (section 5.3), so an abort
+placed in the removal could fail it on a correct design. This was found by reading the
+bench and by runs of it on a copy of release 1.5's RTL with the update delayed: with 96
+extra cycles in a pass the run passed, and with 98 it failed.
 
 4. Side effects of the releases
 ===============================

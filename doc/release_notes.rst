@@ -5,9 +5,10 @@ Yushan-EST Release Notes
 1. Implementations
 ==================
 
-Yushan-EST is one design built as six implementations, all on the same die with the
-same pins and supply pins. Releases 1.0, 1.1 and 1.2 run at 1.0625 GHz, and the
-1.125 GHz grade, release 1.3 and release 1.4 at 1.125 GHz. Releases are named by
+Yushan-EST is one design built as seven implementations, all on the same die with the
+same pins and supply pins. Releases 1.0, 1.1 and 1.2 run at 1.0625 GHz, the 1.125 GHz
+grade, release 1.3 and release 1.4 at 1.125 GHz, and release 1.5, closed at 1.125 GHz,
+at either clock. Releases are named by
 commit. Each implementation has its own sign-off configuration, build folder and
 views, as the following table gives, with the release run that rebuilt it from a
 clean checkout.
@@ -21,11 +22,13 @@ Release      Commit      Run          Configuration    Build folder           ID
 Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x5945_1211  views/1125
 1.3          44e9f18     11           yushan_est_1_3   build/yushan_est_1_3   0x5945_1311  views/1_3
 1.4          a63d264     12           yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
+1.5          7944513     (not run)    yushan_est_1_5   build/yushan_est_1_5   0x5945_1511  views/1_5
 ===========  ==========  ===========  ===============  =====================  ===========  ==========
 
 The integrator's notes are section 7 of the interface. The specification gives
 release 1.1 in section 8, release 1.2 in section 9, the grade in section 10 and
-release 1.3 in section 11. Each figure below is given with the run that made it, and
+release 1.3 in section 11, and release 1.5's removal in sections 3.7 and 5. Release
+1.5's commit in the table is its working build's, until its release run. Each figure below is given with the run that made it, and
 every power and IR-drop figure is an estimate, because it rests on the SRAMs'
 typical-only Liberty view and the 4 mW estimate of each SRAM.
 
@@ -340,3 +343,105 @@ working build's figures again (setup +42.7 ps at SS, hold +12.5 ps at FF, 62.45 
 1.25% of IR drop, estimates), and its record item found them equal to its rows. The
 run ended by itself after 4 h 4 min with ``RUN PASS``, exit status 0 and the checkout
 unchanged.
+
+7. Release 1.5
+==============
+
+7.1 Cause
+---------
+
+Two faults of the RTL are shared by every earlier implementation. With two users
+whose carrier offsets differ, the symbol phases moved away from the truth with the
+iterations, because each other user's combine was taken out of the lane's samples as
+constant over the four symbols, while in the lane's rotation that user turns by its
+own phase less the lane user's estimate. The part that turns stayed in the
+correlation, and each update moved one user's phases by the other's residual turn.
+And under ``rst_n`` the AXI4-Lite slave ran two full-rate clk_axi edges after the clk
+domain was in reset, because the clk reset reached it only through its own
+synchronizer, so a pending response stayed valid into cycles whose clk_axi edges
+``axi_phase`` does not mark.
+
+7.2 Change
+----------
+
+Release 1.5 is built like release 1.4 from release 1.4's patched RTL with one more
+patch (``eco/release_1_5.patch``), which sets VERSION 0x15 with GRADE 1. The tone
+estimator correlates each symbol's samples against the channel estimate with no
+removal, and at the end of each pass of a frame with more than one user the update
+unit takes each other user out of the four correlations by its P-matrix code turned
+by the difference of the two users' phase estimates, fitted by least squares together
+with the user's own constant part (specification, sections 3.6, 3.7 and 5). The step
+runs on one shared 32 x 20 multiplier, 38 cycles for each other user, with the first
+user's codes, mean and reciprocal made at the pass's go. A one-user frame has no
+removal and keeps the iteration of 7,783 cycles. The clk reset also resets the
+AXI4-Lite slave from the clk edge at which the clk domain takes it (interface,
+section 6), and the release edges stay as they were.
+
+The reference model gives both removals, the earlier one for the expected files of
+releases 1.0 to 1.4 in ``tests/cases`` and release 1.5's for ``tests/cases_1_5``, which
+release 1.5's bench reads. The model's checks run a two-user frame with opposite
+offsets at one, two and three iterations on twelve generator seeds and three
+flat-channel frames, at one and two lanes, and fail when the error grows by more than
+0.0002 cycles from one iteration to the next or exceeds 0.005 cycles after three.
+They fail with the earlier removal (worst 0.041 cycles after three iterations) and
+pass with release 1.5's (worst 0.0028 cycles at one lane, 0.0040 at two). Release
+1.5's bench checks that every AXI4-Lite ready and valid is 0 from the cycle in which
+``frame_ready`` falls after ``rst_n`` falls to the fifth clk_axi edge after the
+release, with a write and a read response pending at the reset, and fails on release
+1.4's RTL in its ``reset_clk`` and ``reset_both`` runs.
+
+The layout is release 1.4's, with its die, macro places, pins, supply pins, gates and
+taps. On the first layout the route stage's hold buffers took the correlation
+multiplier's path from +42.3 to +26.0 ps on global routes, and the finished database
+kept +32.9 ps in the layout tool against the goal's 40, while the tap aim, whose
+setup floor was then the start's own slack, widened the spread of the group means
+from 15.1 to 19.0 ps. Release 1.5's route stage therefore repairs setup to 35 ps and
+again after its hold repair, and the tap aim now leaves a chain that no configuration
+improves as it was. Neither change moves an earlier build: releases 1.0, 1.3, 1.4 and
+the grade rebuilt their route stage into identical databases.
+
+7.3 Sign-off configuration and own checks
+-----------------------------------------
+
+The configuration is release 1.4's with release 1.4's goals: setup of at least +40 ps
+at SS, hold of at least 10 ps at FF and at most 62.87 mW on the workload. The own
+checks are the ``r15_*`` targets, those of release 1.4 less the power tables, with the
+abstract compared with release 1.4's. The hold buffer check takes the grade's 3,584
+buffers in proportion to the flip-flops, 3,894 for release 1.5's 11,326.
+
+7.4 Layout and sign-off
+-----------------------
+
+Release 1.5's working build at commit 7944513 routed with the route stage's second
+setup repair, and its tap aim took one round (spread of the group means 15.1 ps as
+routed, 7.3 ps after the round, 8 nets rerouted). Its sign-off (``signoff run
+signoff/yushan_est_1_5.toml -j 8 --record``, ``runs/1_5_working_build.rst``) ended in
+SIGNOFF PASS with faults 10 of 10 and wrote release 1.5's rows of ``runs/signoff.csv``,
+and every own check passed on the same database. Its figures against release 1.4's
+(run 12) are given in the following table.
+
+===========================================================  ==============  ==============
+Figure                                                       Release 1.4     Release 1.5
+===========================================================  ==============  ==============
+Worst setup at SS, ps                                        +42.7           +44.9
+Worst hold at FF, ps                                         +12.5           +12.6
+Cells at synthesis                                           54,185          57,429
+Flip-flops on the scan chains                                10,433          11,326
+Cell area, um2                                               9,224.9         9,931.7
+Hold buffers (own)                                           3,237           3,639
+Spread of the group means, SS / FF, ps (own)                 8.3 / 7.1       6.7 / 7.3
+SLVT share (own)                                             8.0%            8.2%
+Power on the workload, mW (estimate)                         62.45           62.68
+Power on the gaps case, mW (estimate)                        58.2 (own)      59.0
+Power on the users4 case, mW (estimate)                      60.1 (own)      61.3
+IR drop (estimate)                                           1.25%           0.88%
+===========================================================  ==============  ==============
+
+Release 1.4's gaps and users4 figures come from the own power tables (gate-level
+runs), and release 1.5's from sign-off's power check run on those cases
+(``signoff run signoff/yushan_est_1_5.toml --only power -D workload=test=gaps``, and
+``test=users4``), so the two columns differ in method on those rows. The five worst
+setup paths at SS run within the update unit's CORDIC, from image compensation into
+the lane's rotation multiplier, from the CORDIC into the slope registers, from the
+sequencer's frame start into the removal's phase difference and within the rotation
+multiplier (+44.9 to +45.6 ps).

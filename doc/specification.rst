@@ -396,6 +396,14 @@ and with them five cycles, once the angles outlast the ratio path (two lanes: 18
 from start to copies, three lanes: 23). The testbench's workload run measures the
 iteration from the ports and prints it as ``FIGURE iteration_cycles``.
 
+In a frame of U users, with U of 2 or more, every pass's update starts with the removal
+of section 3.7. The update unit makes the first other user's codes, mean and reciprocal
+in the 16 cycles after the pass's go, takes 38 cycles for each other user on one shared
+multiplier, and issues the angles 38 U - 34 cycles after the update starts. Every later
+event of the table therefore comes 38 (U - 1) cycles later, and a pass takes 7,783 +
+38 (U - 1) cycles (7,821, 7,859 and 7,897 for two, three and four users). A frame of
+one user has no removal, and its timing is that of the table.
+
 6. Clocks, resets and modes
 ===========================
 
