@@ -145,6 +145,16 @@ detailed router's violation count.
      - 0
      - 61,017 cells, 53.4%
      - `12_release_1_4.rst`_
+   * - 13
+     - 0f59409 (release 1.5), two-user removal and AXI4-Lite reset repaired
+     - Clean rebuild, SIGNOFF PASS at the release bars
+     - +44.9
+     - 0
+     - +12.6
+     - 1 edge one track over, 0 short
+     - 0
+     - 65,707 cells, 54.4%
+     - `13_release_1_5.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -158,3 +168,4 @@ detailed router's violation count.
 .. _10_grade_1125.rst: 10_grade_1125.rst
 .. _11_release_1_3.rst: 11_release_1_3.rst
 .. _12_release_1_4.rst: 12_release_1_4.rst
+.. _13_release_1_5.rst: 13_release_1_5.rst
