@@ -97,9 +97,9 @@ run 6. In release 1.4's mutant run six survive: 24, 34, 92, 99, 100 and 101, wit
 and 23 set aside by rule. Mutant 34 (the lane's ``h_valid`` inverted in the tone
 estimator) is new and has no better test yet.
 
-Release 1.5's mutant run (sign-off of the working build at 7944513) leaves seven
-survivors, against the bars of 26 of 30 and 14 of 20, as the following table gives.
-The draw's numbers differ from the earlier releases' because the RTL changed.
+Release 1.5's mutant runs (run 13, and the working build's sign-off before it) leave
+seven survivors, within the bars of 26 of 30 and 14 of 20, as the following table
+gives. The draw's numbers differ from the earlier releases' because the RTL changed.
 
 =======  ===============================================================================
 Mutant   Change, as sign-off lists it

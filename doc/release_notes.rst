@@ -22,13 +22,12 @@ Release      Commit      Run          Configuration    Build folder           ID
 Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x5945_1211  views/1125
 1.3          44e9f18     11           yushan_est_1_3   build/yushan_est_1_3   0x5945_1311  views/1_3
 1.4          a63d264     12           yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
-1.5          7944513     (not run)    yushan_est_1_5   build/yushan_est_1_5   0x5945_1511  views/1_5
+1.5          0f59409     13           yushan_est_1_5   build/yushan_est_1_5   0x5945_1511  views/1_5
 ===========  ==========  ===========  ===============  =====================  ===========  ==========
 
 The integrator's notes are section 7 of the interface. The specification gives
 release 1.1 in section 8, release 1.2 in section 9, the grade in section 10 and
-release 1.3 in section 11, and release 1.5's removal in sections 3.7 and 5. Release
-1.5's commit in the table is its working build's, until its release run. Each figure below is given with the run that made it, and
+release 1.3 in section 11, and release 1.5's removal in sections 3.7 and 5. Each figure below is given with the run that made it, and
 every power and IR-drop figure is an estimate, because it rests on the SRAMs'
 typical-only Liberty view and the 4 mW estimate of each SRAM.
 
@@ -445,3 +444,15 @@ setup paths at SS run within the update unit's CORDIC, from image compensation i
 the lane's rotation multiplier, from the CORDIC into the slope registers, from the
 sequencer's frame start into the removal's phase difference and within the rotation
 multiplier (+44.9 to +45.6 ps).
+
+7.5 Release run
+---------------
+
+Release 1.5 is commit 0f59409. Its release run (run 13, ``runs/13_release_1_5.rst``)
+rebuilt it by ``make release_1_5`` from a clean clone of that commit, with the locked
+files beside it, an empty HOME and only PATH, in 49 min 48 s. The DEF came out with
+the working build's MD5 (22d173b29db9edfe8b57e309af6b920f), and the views and the
+layout picture equal to the committed ones. The sign-off ended in SIGNOFF PASS at the
+release bars (31 passed, faults 10 of 10, goals 5 of 5, record 16 of 16 against the
+working build's rows), every own check passed, and the run ended with ``RUN PASS``
+and the checkout unchanged.

@@ -12,7 +12,7 @@ ports, registers and the integrator's notes (section 7) are in
 [doc/release_notes.rst](doc/release_notes.rst), and the limits that remain are in
 [doc/known_limits.rst](doc/known_limits.rst).
 
-![Routed layout of release 1.5, working build at commit 7944513](doc/images/layout_1_5.png)
+![Routed layout of release 1.5, run 13 at commit 0f59409](doc/images/layout_1_5.png)
 
 ## Implementations
 
@@ -49,14 +49,16 @@ release 1.3 from run 11 ([runs/11_release_1_3.rst](runs/11_release_1_3.rst)), co
 44e9f18. Those of release 1.4 come from run 12
 ([runs/12_release_1_4.rst](runs/12_release_1_4.rst)), a clean checkout of commit
 a63d264 rebuilt by `make release`, which signed all six configurations off at the
-release bars. Those of release 1.5 come from the sign-off of its working build at commit 7944513
-([runs/1_5_working_build.rst](runs/1_5_working_build.rst)), which wrote release 1.5's rows of
-`runs/signoff.csv`. The figures that the
+release bars. Those of release 1.5 come from run 13
+([runs/13_release_1_5.rst](runs/13_release_1_5.rst)), a clean checkout of commit 0f59409
+rebuilt by `make release_1_5` and signed off at the release bars, with the same DEF and
+figures as its working build ([runs/1_5_working_build.rst](runs/1_5_working_build.rst)).
+The figures that the
 project's own scripts give are marked (own). Every power and IR-drop figure is an
 estimate, since it rests on the SRAMs' typical-only Liberty view and the 4 mW estimate
 of each SRAM.
 
-| Target | Limit | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) | Release 1.4, 1.125 GHz (run 12) | Release 1.5, 1.0625 and 1.125 GHz (working build at 7944513) |
+| Target | Limit | Release 1.2, 1.0625 GHz (run 9) | Grade, 1.125 GHz (run 10) | Release 1.3, 1.125 GHz (run 11) | Release 1.4, 1.125 GHz (run 12) | Release 1.5, 1.0625 and 1.125 GHz (run 13) |
 |---|---|---|---|---|---| --- |
 | Clock `clk` at SS, 0.63 V, 100 C | 941.17 ps (release 1.2) or 888.88 ps, and at least +40 ps of setup for releases 1.4 and 1.5 | setup +33.2 ps (TT +207.3, FF +273.8) | setup +50.3 ps (TT +188.5, FF +248.1) | setup +31.2 ps (TT +177.3, FF +235.1) | setup +42.7 ps (TT +169.9, FF +236.9) | setup +44.9 ps (TT +177.9, FF +245.1) |
 | Hold, at FF | at least +10 ps | +12.5 ps (SS +27.7, TT +17.8) | +12.3 ps (SS +30.2, TT +19.6) | +12.3 ps (SS +29.1, TT +18.9) | +12.5 ps (SS +31.7, TT +20.5) | +12.6 ps (SS +31.7, TT +19.2) |
@@ -82,14 +84,14 @@ of each SRAM.
 | Cells at synthesis | about 50,000 | 52,574 (layout keeps release 1.1's 52,802) | 53,868 | 53,558 | 54,185 | 57,429 |
 | Spare cells | release 1.1's 182 in 13 groups | 179 left, 3 used | 182 in 13 groups, at placement | 182 in 13 groups, at placement | 182 in 13 groups, at placement | 182 in 13 groups, at placement |
 | ID register | tells implementations apart | 0x5945_1201 | 0x5945_1211 | 0x5945_1311 | 0x5945_1411 | 0x5945_1511 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS, working build |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars |
 
 ## Status
 
-Release 1.5's working build at commit 7944513 ended in SIGNOFF PASS, and every own
-check passed on its database. Its release run, a rebuild from a clean checkout signed
-off at the release bars, has not been run yet. What each implementation closed is
-given in the following table. [doc/release_notes.rst](doc/release_notes.rst) gives
+Release 1.5 is commit 0f59409. Its release run (run 13) rebuilt it from a clean
+checkout with its working build's DEF MD5, and its sign-off at the release bars and
+every own check passed. What each implementation closed is given in the following
+table. [doc/release_notes.rst](doc/release_notes.rst) gives
 each change with its reasons, its release run and its figures beyond the table above.
 
 | Implementation | Closed |
@@ -136,9 +138,9 @@ configurations stay in the tree ([tools/release_eco.mk](tools/release_eco.mk),
 [tools/release_1_2.mk](tools/release_1_2.mk)) and run at commit 914698d, with
 `make release_1_1` and `make release_1_2`.
 
-CI (`bash .ci/run`) passed from a clean clone of a97fe30 with an empty HOME and an
-environment holding only PATH in 12 min 20 s (739.6 s), on a machine with nothing else
-running.
+CI (`bash .ci/run`) passed from a clean clone of 0f59409 with an empty HOME and an
+environment holding only PATH in 8 min 45 s (524.8 s), while release 1.5's release
+run (run 13) built and signed off beside it on the same machine.
 
 `make release` rebuilds every result from a clean checkout in one make. It builds
 release 1.0, the grade and releases 1.3, 1.4 and 1.5 side by side, and signs each
