@@ -269,3 +269,14 @@ the hold ECO that follows. That ECO buffered four endpoints on the working build
 
 The recovery stage swaps SLVT cells to LVT but downsizes none, because a smaller ASAP7
 cell has another outline and the reroute moved nets that were not touched.
+
+4.9 Release 1.5's size and hold buffers
+---------------------------------------
+
+The removal's datapath in the update unit takes release 1.5 to 57,429 cells at
+synthesis and 11,326 scan flip-flops, against release 1.4's 54,185 and 10,433, about
+15% above the statement of work's 50,000 cells. The die and the utilization limit
+stay (54.4% of the core at placement, limit 56%). Its 3,639 hold buffers exceed the
+grade's 3,584, which was release 1.4's limit, and release 1.5's own check holds them to
+the grade's count in proportion to the flip-flops (3,894). The removal runs only in
+frames of more than one user, so the workload's power (one user) rose by 0.23 mW.

@@ -6,8 +6,9 @@ estimates each user's common phase per symbol and phase slope across tones (carr
 and sampling offsets) and each antenna's receive IQ imbalance over up to three
 iterations, and streams the per-user channel estimates and the image residuals to the
 MIMO detector. It is an ASAP7 hard macro for 1.0625 GHz and 1.125 GHz, with about
-57,000 standard cells and nine 256 x 256 SRAMs, configured over AXI4-Lite. The specification is [doc/specification.rst](doc/specification.rst), and the
-ports, registers and the integrator's notes (section 7) are in
+57,000 standard cells and nine 256 x 256 SRAMs, configured over AXI4-Lite. The
+specification is [doc/specification.rst](doc/specification.rst), and the ports,
+registers and the integrator's notes (section 7) are in
 [doc/interface.rst](doc/interface.rst). What each release changed is in
 [doc/release_notes.rst](doc/release_notes.rst), and the limits that remain are in
 [doc/known_limits.rst](doc/known_limits.rst).
@@ -37,7 +38,7 @@ the following table gives.
 
 | Fault | In releases 1.0 to 1.4 and the grade | In release 1.5 |
 |---|---|---|
-| Removal of the other users (specification, section 3.7) | With two users whose carrier offsets differ, the symbol phases move away from the truth with the iterations (0.041 cycles after three iterations on the worst of the model's two-user checks) | Each other user's code is turned by the difference of the phase estimates; on the same checks the error does not grow and is at most 0.0028 cycles after three iterations |
+| Removal of the other users (specification, section 3.7) | With two users whose carrier offsets differ, the symbol phases move away from the truth with the iterations (0.041 cycles after three iterations on the worst of the model's two-user checks) | Each other user's code is turned by the difference of the phase estimates; on the same checks the error does not grow and is at most 0.0028 cycles after three iterations with the block's one lane |
 | AXI4-Lite slave in the `rst_n` reset (interface, section 6) | `s_axi_bvalid` and `s_axi_rvalid` can stay 1 for two cycles after `frame_ready` falls, and a handshake then completes at a clk_axi edge that `axi_phase` does not mark | Every ready and valid is 0 from the cycle in which `frame_ready` falls |
 
 ## Targets and results
@@ -53,8 +54,7 @@ release bars. Those of release 1.5 come from run 13
 ([runs/13_release_1_5.rst](runs/13_release_1_5.rst)), a clean checkout of commit 0f59409
 rebuilt by `make release_1_5` and signed off at the release bars, with the same DEF and
 figures as its working build ([runs/1_5_working_build.rst](runs/1_5_working_build.rst)).
-The figures that the
-project's own scripts give are marked (own). Every power and IR-drop figure is an
+The figures that the project's own scripts give are marked (own). Every power and IR-drop figure is an
 estimate, since it rests on the SRAMs' typical-only Liberty view and the 4 mW estimate
 of each SRAM.
 
