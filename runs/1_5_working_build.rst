@@ -4,7 +4,7 @@ Release 1.5, working build at 7944513: sign-off and own-check excerpts
 Excerpts of the sign-off run ``signoff run signoff/yushan_est_1_5.toml -j 8 --record``
 on the working build at commit 7944513, and of the own checks run on the same
 database, taken from their logs and not edited. The run's notes are left out, and the
-equivalence verdict is shortened to its first words.
+equivalence check's verdict is given in the project's own words.
 
 ::
 
@@ -122,4 +122,4 @@ equivalence verdict is shortened to its first words.
 
     LEF PASS: 536 pins equal, size 292.14 x 225.72
 
-    eqcheck final netlist against release 1.5's patched RTL: Verdict: EQUIVALENT (exit 0)
+    Equivalence of the final netlist with release 1.5's patched RTL: equivalent (make r15_final_equivalence)
