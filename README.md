@@ -138,9 +138,10 @@ configurations stay in the tree ([tools/release_eco.mk](tools/release_eco.mk),
 [tools/release_1_2.mk](tools/release_1_2.mk)) and run at commit 914698d, with
 `make release_1_1` and `make release_1_2`.
 
-CI (`bash .ci/run`) passed from a clean clone of 0f59409 with an empty HOME and an
-environment holding only PATH in 8 min 45 s (524.8 s), while release 1.5's release
-run (run 13) built and signed off beside it on the same machine.
+CI (`bash .ci/run`) passed from a clean clone of 4f004dc with an empty HOME and an
+environment holding only PATH in 8 min 35 s (514.8 s), on a machine with nothing else
+running. From a clean clone of 0f59409 it passed in 524.8 s beside release 1.5's
+release run (run 13).
 
 `make release` rebuilds every result from a clean checkout in one make. It builds
 release 1.0, the grade and releases 1.3, 1.4 and 1.5 side by side, and signs each
