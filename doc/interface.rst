@@ -565,5 +565,6 @@ reset also holds the AXI4-Lite slave in reset from the edge at which it takes ef
 
 Release 1.5 holds 893 flip-flops more than release 1.4, the removal's registers in the
 update unit less the per-tone removal's in the tone estimator, and all are on the scan
-chains of section 7.6. The spare cells are release 1.4's 182 in 13 groups, created at placement.
-Their places are given in ``build/yushan_est_1_5/reports/6_spares.tsv`` of a build.
+chains of section 7.6. The spare cells are release 1.4's 182 in 13 groups, created at
+placement. Their places are given in ``build/yushan_est_1_5/reports/6_spares.tsv`` of a
+build.

@@ -371,7 +371,7 @@ unit takes each other user out of the four correlations by its P-matrix code tur
 by the difference of the two users' phase estimates, fitted by least squares together
 with the user's own constant part (specification, sections 3.6, 3.7 and 5). The step
 runs on one shared 32 x 20 multiplier, 38 cycles for each other user, with the first
-user's codes, mean and reciprocal made at the pass's go. A one-user frame has no
+user's codes, mean and reciprocal made from the pass's go on. A one-user frame has no
 removal and keeps the iteration of 7,783 cycles. The clk reset also resets the
 AXI4-Lite slave from the clk edge at which the clk domain takes it (interface,
 section 6), and the release edges stay as they were.

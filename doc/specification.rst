@@ -398,7 +398,7 @@ iteration from the ports and prints it as ``FIGURE iteration_cycles``.
 
 In a frame of U users, with U of 2 or more, every pass's update starts with the removal
 of section 3.7. The update unit makes the first other user's codes, mean and reciprocal
-in the 16 cycles after the pass's go, takes 38 cycles for each other user on one shared
+from the pass's go on, takes 38 cycles for each other user on one shared
 multiplier, and issues the angles 38 U - 34 cycles after the update starts. Every later
 event of the table therefore comes 38 (U - 1) cycles later, and a pass takes 7,783 +
 38 (U - 1) cycles (7,821, 7,859 and 7,897 for two, three and four users). A frame of
@@ -1060,3 +1060,40 @@ no hold check under 20 ps at TT or FF loses slack. Cell sizes stay, because a sm
 ASAP7 cell has another outline and the reroute that it needs moved nets that were not
 touched. The goals are setup of at least 40 ps at SS, hold of at least 10 ps at FF and
 at most release 1.3's 62.87 mW on the workload.
+
+13. Release 1.5
+===============
+
+Release 1.5 is release 1.4 with the removal of the other users of section 3.7 and the
+AXI4-Lite slave held in reset by the clk reset (interface, section 6). It keeps release
+1.4's clock gates, taps, die, pins, supply pins and bump feed points, and reads
+0x5945_1511 (VERSION 0x15, GRADE 1). Its sign-off configuration is ``yushan_est_1_5``,
+with the grade's limits, constraints and modes and release 1.4's goals.
+
+13.1 Removal step
+-----------------
+
+The update unit holds the step's datapath behind its own clock gate. One 32 x 20
+signed multiplier, formed of two 32 x 10 half products like the image ratio's, serves
+the 36 products of each other user: 16 for the projection, two for the weight, two for
+the next user's squared mean and 16 for the terms. Its operands, half products, sum
+and rounding each take a register. A second sine table, read through the update
+unit's phase select, gives the codes, and a one-bit-a-cycle divider gives the
+reciprocal in 19 cycles. Each user's codes, mean and reciprocal are made while the
+previous user's products run, and the first one's from the pass's go on, since the
+phases cannot change between the go and the update. The four totals of a lane are
+held in 34 bits until the last user, then saturated to 30 bits for the CORDIC.
+Release 1.5 has 11,326 flip-flops, 893 more than release 1.4, and 57,429 cells at
+synthesis.
+
+13.2 Layout
+-----------
+
+On release 1.5's first layout, the route stage's hold buffers took the tone
+estimator's correlation multiplier path from +42.3 to +26.0 ps on global routes, and
+the finished database kept +32.9 ps at SS in the layout tool. The route stage of
+release 1.5 therefore repairs setup to 35 ps, and again to 35 ps after its hold repair,
+where release 1.4 repairs to 20 ps once, before the hold repair. The flavour trim then
+takes SLVT cells back to LVT down to its 40 ps floor. The tap aim keeps a gate's tap
+chain as it was where no configuration keeps the setup floor. Hold buffers are held to
+the grade's 3,584 in proportion to the flip-flops, 3,894 for release 1.5's 11,326.
