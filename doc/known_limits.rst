@@ -12,15 +12,15 @@ configurations in run 12, and release 1.5 in run 13. The limits below remain in 
 Each is also written down where it applies, in the specification, the interface or the
 run record that is named.
 
-1.1 Faults of releases 1.0 to 1.4
----------------------------------
+1.1 Faults of releases 1.0 to 1.4 and the grade
+-----------------------------------------------
 
-Release 1.5 repairs two faults that releases 1.0 to 1.4 keep, as the following table
-gives. A parent that has integrated one of them keeps the fault until it takes release
+Release 1.5 repairs two faults that releases 1.0 to 1.4 and the grade keep, as the
+following table gives. A parent that has integrated one of them keeps the fault until it takes release
 1.5.
 
 =====================================  ==========================================================
-Fault                                  Effect in releases 1.0 to 1.4
+Fault                                  Effect in releases 1.0 to 1.4 and the grade
 =====================================  ==========================================================
 Removal of the other users             With two users whose carrier offsets differ, the symbol
 (specification, section 3.7)           phases move away from the truth with the iterations
