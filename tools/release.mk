@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------------
 
 RUN_GUARD := tools/release_guard.sh
-SIGNOFFS  ?= signoff_base signoff_1125 signoff_1_3 signoff_1_4 signoff_1_5
+SIGNOFFS  ?= signoff_base signoff_1125 signoff_1_3 signoff_1_4 signoff_1_5 signoff_1_6
 
-.PHONY: faults faults_base faults_1125 faults_1_3 faults_1_4 faults_1_5
+.PHONY: faults faults_base faults_1125 faults_1_3 faults_1_4 faults_1_5 faults_1_6
 .PHONY: release_machinery_test
 
 # ----------------------------------------------------------------------------
@@ -30,7 +30,7 @@ RUN_DIRECT := $(filter $(SIGNOFFS),$(MAKECMDGOALS))
 ifneq ($(RUN_DIRECT),)
 ifeq ($(RELEASE_RUN)$(RUN_DRY),)
 $(error $(RUN_DIRECT) records its verdict in a sign-off run: use make signoff SIGNOFFS="$(RUN_DIRECT)", \
-  or make release_base, release_1125, release_1_3, release_1_4 or release_1_5 at the release bars)
+  or make release_base, release_1125, release_1_3, release_1_4, release_1_5 or release_1_6 at the release bars)
 endif
 endif
 
@@ -58,21 +58,23 @@ run_verdict = $(RUN_GUARD) verdict $@
 
 # A fault added after the working build's sign-off is tried here, on that
 # build, before the release commit. make release does not run these.
-faults: faults_base faults_1125 faults_1_3 faults_1_4 faults_1_5
+faults: faults_base faults_1125 faults_1_3 faults_1_4 faults_1_5 faults_1_6
 
 faults_base: final gds views
 faults_1125: grade_final grade_gds grade_views
 faults_1_3:  r13_final r13_gds r13_views
 faults_1_4:  r14_final r14_gds r14_views
 faults_1_5:  r15_final r15_gds r15_views
+faults_1_6:  r16_final r16_gds r16_views
 
 faults_base: FAULTS_CONFIG = $(CONFIG)
 faults_1125: FAULTS_CONFIG = $(G_CONFIG)
 faults_1_3:  FAULTS_CONFIG = $(R13_CONFIG)
 faults_1_4:  FAULTS_CONFIG = $(R14_CONFIG)
 faults_1_5:  FAULTS_CONFIG = $(R15_CONFIG)
+faults_1_6:  FAULTS_CONFIG = $(R16_CONFIG)
 
-faults_base faults_1125 faults_1_3 faults_1_4 faults_1_5:
+faults_base faults_1125 faults_1_3 faults_1_4 faults_1_5 faults_1_6:
 	$(SLOT) $(SIGNOFF) run $(FAULTS_CONFIG) -j $(THREADS) --only faults --out build/signoff/$@
 
 # ----------------------------------------------------------------------------
