@@ -32,9 +32,9 @@ BENCH_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place
 .PHONY: cts route final gds
-.PHONY: equivalence early bench check ci ci_base ci_1_5 ci_synth ci_benches signoff signoff_base release release_base
-.PHONY: release_1125 release_1_3 release_1_4 release_1_5 model_checks
-.PHONY: formal record record_1125 record_1_3 record_1_4 record_1_5
+.PHONY: equivalence early bench check ci ci_base ci_1_6 ci_synth ci_benches signoff signoff_base release release_base
+.PHONY: release_1125 release_1_3 release_1_4 release_1_5 release_1_6 model_checks
+.PHONY: formal record record_1125 record_1_3 record_1_4 record_1_5 record_1_6
 .PHONY: pictures clean FORCE
 all: synth
 
@@ -47,6 +47,7 @@ include tools/grade_1125.mk
 include tools/release_1_3.mk
 include tools/release_1_4.mk
 include tools/release_1_5.mk
+include tools/release_1_6.mk
 include tools/power_tables.mk
 include tools/release.mk
 
@@ -91,29 +92,30 @@ bench:
 
 # CI runs, in four makes side by side: the model's checks, the lock, design
 # and bench checks of every configuration that make release builds, with
-# mutants and coverage on release 1.0's RTL and on release 1.5's, the two
-# bases that are built afresh in CI (release 1.0 and release 1.5) through
+# mutants and coverage on release 1.0's RTL and on release 1.6's, the two
+# bases that are built afresh in CI (release 1.0 and release 1.6) through
 # placement, with the equivalence of their placed netlists, their early
-# sign-off and their floorplan and scan targets, and the early sign-off of
-# the grade and releases 1.3 and 1.4 on their synthesized netlists. Their
-# placements, the routed views with their LEF comparisons and the other
-# configurations' mutants and coverage run in make signoff.
+# sign-off and their floorplan and scan targets, release 1.6's pass time,
+# and the early sign-off of the grade and releases 1.3 to 1.5 on their
+# synthesized netlists. Their placements, the routed views with their LEF
+# comparisons and the other configurations' mutants and coverage run in make
+# signoff.
 CI_BENCH := lock,design,bench
 
 ci:
-	$(MAKE) -j4 ci_base ci_1_5 ci_synth ci_benches
+	$(MAKE) -j4 ci_base ci_1_6 ci_synth ci_benches
 
 ci_base:
 	$(MAKE) -j1 place equivalence early check formal bench
 
-ci_1_5:
-	$(MAKE) -j1 r15_bench r15_place r15_equivalence r15_early r15_check
+ci_1_6:
+	$(MAKE) -j1 r16_bench r16_pass_time r16_place r16_equivalence r16_early r16_check
 
 ci_synth:
 	$(MAKE) -j1 grade_synth_early r13_synth_early grade_bench r13_bench BENCH_ONLY=$(CI_BENCH)
 
 ci_benches:
-	$(MAKE) -j1 model_checks r14_synth_early r14_bench BENCH_ONLY=$(CI_BENCH)
+	$(MAKE) -j1 model_checks r14_synth_early r14_bench r15_synth_early r15_bench BENCH_ONLY=$(CI_BENCH)
 
 # The model's self-checks, and the committed expected files of both removals
 # against the model
@@ -123,7 +125,10 @@ model_checks:
 	python3 model/yushan_model.py --check-all
 
 # Early sign-off of a level that CI doesn't place judges no taps
-.PHONY: grade_synth_early r13_synth_early r14_synth_early
+.PHONY: grade_synth_early r13_synth_early r14_synth_early r15_synth_early
+
+r15_synth_early: $(R15_BUILD)/synth/yushan_est.v
+	$(SIGNOFF) run $(R15_CONFIG) -j $(THREADS) --early $< --out build/signoff/r15_synth_early
 
 r14_synth_early: $(R14_BUILD)/synth/yushan_est.v
 	$(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) --early $< --out build/signoff/r14_synth_early
@@ -178,7 +183,11 @@ release_1_4:
 release_1_5:
 	+$(call start_run,signoff_1_5,--release)
 
-# The layout pictures of the grade and releases 1.3, 1.4 and 1.5, renewed
+# Release 1.6 alone
+release_1_6:
+	+$(call start_run,signoff_1_6,--release)
+
+# The layout pictures of the grade and releases 1.3 to 1.6, renewed
 # only here from the last build. The congestion picture stays run 6's, whose
 # routed DEF release 1.0 still has, and make congestion_image IMAGE_LABEL=...
 # renews it under build/.
@@ -187,6 +196,7 @@ pictures:
 	cp $(R13_BUILD)/reports/layout.png doc/images/layout_1_3.png
 	cp $(R14_BUILD)/reports/layout.png doc/images/layout_1_4.png
 	cp $(R15_BUILD)/reports/layout.png doc/images/layout_1_5.png
+	cp $(R16_BUILD)/reports/layout.png doc/images/layout_1_6.png
 
 # The update unit's first-pass register read inverted changes no output
 formal:
@@ -197,12 +207,13 @@ formal:
 # Renews runs/signoff.csv from whole runs of every configuration that make
 # release builds, outside CI
 record: final gds views grade_final grade_gds grade_views r13_final r13_gds r13_views \
-        r14_final r14_gds r14_views r15_final r15_gds r15_views
+        r14_final r14_gds r14_views r15_final r15_gds r15_views r16_final r16_gds r16_views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(G_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(R13_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(R14_CONFIG) -j $(THREADS) --record
 	$(SIGNOFF) run $(R15_CONFIG) -j $(THREADS) --record
+	$(SIGNOFF) run $(R16_CONFIG) -j $(THREADS) --record
 
 # The grade's figures alone
 record_1125: grade_final grade_gds grade_views
@@ -220,7 +231,12 @@ record_1_4: r14_final r14_gds r14_views
 record_1_5: r15_final r15_gds r15_views
 	$(SIGNOFF) run $(R15_CONFIG) -j $(THREADS) --record
 
+# Release 1.6's figures alone
+record_1_6: r16_final r16_gds r16_views
+	$(SIGNOFF) run $(R16_CONFIG) -j $(THREADS) --record
+
 clean:
-	rm -rf $(BUILD) $(G_BUILD) $(R13_BUILD) $(R14_BUILD) $(R15_BUILD) build/signoff/bench build/signoff/early \
+	rm -rf $(BUILD) $(G_BUILD) $(R13_BUILD) $(R14_BUILD) $(R15_BUILD) $(R16_BUILD) build/signoff/bench build/signoff/early \
 	  build/signoff/grade_bench build/signoff/grade_synth_early build/signoff/r13_bench build/signoff/r13_synth_early \
-	  build/signoff/r14_bench build/signoff/r14_synth_early build/signoff/r15_bench build/signoff/r15_early
+	  build/signoff/r14_bench build/signoff/r14_synth_early build/signoff/r15_bench build/signoff/r15_early \
+	  build/signoff/r15_synth_early build/signoff/r16_bench build/signoff/r16_early

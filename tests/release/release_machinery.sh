@@ -99,7 +99,7 @@ export RELEASE_TEST_CONTROL=$control
 # taken as done
 done_targets=$(
   cd "$clone" && make -pq release_machinery_no_goal 2>/dev/null |
-  awk '/^signoff_(base|1125|1_3|1_4|1_5):/ { for (i = 2; i <= NF; i++) print $i }' | sort -u
+  awk '/^signoff_(base|1125|1_3|1_4|1_5|1_6):/ { for (i = 2; i <= NF; i++) print $i }' | sort -u
 )
 old_files=""
 for target in $done_targets worst_paths congestion_image; do
@@ -117,7 +117,7 @@ stub_make() {
     SIGNOFF="$dir/tests/release/stub_signoff.sh" \
     OWN_CHECKS=stub_own_yushan_est G_OWN_CHECKS=stub_own_yushan_est_1125 \
     R13_OWN_CHECKS=stub_own_yushan_est_1_3 R14_OWN_CHECKS=stub_own_yushan_est_1_4 \
-    R15_OWN_CHECKS=stub_own_yushan_est_1_5 \
+    R15_OWN_CHECKS=stub_own_yushan_est_1_5 R16_OWN_CHECKS=stub_own_yushan_est_1_6 \
     --eval 'stub_own_%: ; @tests/release/stub_own.sh $*' \
     "$@"
 }
@@ -170,15 +170,15 @@ status=$?
 check "make -n release exits 0 (exit $status)" test $status = 0
 grep -m 3 '\*\*\*' "$scratch/dry.log" | sed 's/^/        /'
 check "make -n release shows each sign-off's verdict step" \
-  test "$(grep -c 'release_guard.sh verdict signoff_' "$scratch/dry.log")" = 5
+  test "$(grep -c 'release_guard.sh verdict signoff_' "$scratch/dry.log")" = 6
 check "make -n release opens no run" test ! -e "$scratch/build/release/last"
 
 stub_make "$clone" release > "$scratch/pass.log" 2>&1
 status=$?
 show_status
 check "make release exits 0 (exit $status)" test $status = 0
-check "five verdicts of this run pass" \
-  test "$(grep -l '^verdict *PASS' "$scratch/build/release/$(last_run)"/*.verdict | wc -l)" = 5
+check "six verdicts of this run pass" \
+  test "$(grep -l '^verdict *PASS' "$scratch/build/release/$(last_run)"/*.verdict | wc -l)" = 6
 check "at most two sign-offs ran side by side (most: $(sort -n "$control/side_by_side" | tail -1))" \
   test "$(sort -n "$control/side_by_side" | tail -1)" -le 2
 passing_run=$(last_run)
