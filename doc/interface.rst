@@ -553,15 +553,17 @@ with the same views and port budgets, which are given in picoseconds (section 1.
 that parent's share of each edge path is 52 ps longer. The ID register reads
 0x5945_1511 (section 5.3).
 
-Release 1.5 has release 1.4's clock gates and taps, and two repairs of the function
-that every earlier implementation lacks. The other users of a frame are taken out of
-each user's symbol correlations after the pass by their codes turned by the phase
-difference of the estimates (specification, section 3.7), so that with two users whose
-carrier offsets differ the symbol phases converge, where in releases 1.0 to 1.4 they
-move away from the truth with the iterations. Each pass of a frame with more than one
-user takes 38 cycles more for each further user (specification, section 5). The clk
-reset also holds the AXI4-Lite slave in reset from the edge at which it takes effect
-(section 6).
+Release 1.5 has release 1.4's clock gates and taps, and two repairs of the function that
+every earlier implementation lacks. The other users of a frame are taken out of each
+user's symbol correlations after the pass by their codes turned by the phase difference
+of the estimates (specification, section 3.7). With two users whose carrier offsets are
+within 0.012 cycles a symbol, and without noise, the error of the symbol phases is then
+no more than 0.0002 cycles larger after three iterations than after one, where in
+releases 1.0 to 1.4 it grows with the iterations. How far it falls depends on how alike
+the users' channels are across the antennas. Each pass of a frame with more than one
+user takes 38 cycles more for each further user than section 5 of the specification
+gives (its section 13), which release 1.6 restores. The clk reset also holds the
+AXI4-Lite slave in reset from the edge at which it takes effect (section 6).
 
 Release 1.5 holds 893 flip-flops more than release 1.4, the removal's registers in the
 update unit less the per-tone removal's in the tone estimator, and all are on the scan

@@ -25,8 +25,8 @@ Fault                                  Effect in releases 1.0 to 1.4 and the gra
 Removal of the other users             With two users whose carrier offsets differ, the symbol
 (specification, section 3.7)           phases move away from the truth with the iterations
                                        (0.041 cycles after three iterations on the worst of the
-                                       model's two-user check frames, where release 1.5 keeps
-                                       within 0.005)
+                                       model's two-user check frames, 0.0028 with release 1.5's
+                                       removal)
 AXI4-Lite slave in the clk reset       A pending ``s_axi_bvalid`` or ``s_axi_rvalid`` stays 1 for
 (interface, section 6)                 two cycles after ``frame_ready`` falls under ``rst_n``, and
                                        a handshake in them completes at a clk_axi edge that

@@ -381,9 +381,20 @@ releases 1.0 to 1.4 in ``tests/cases`` and release 1.5's for ``tests/cases_1_5``
 release 1.5's bench reads. The model's checks run a two-user frame with opposite
 offsets at one, two and three iterations on twelve generator seeds and three
 flat-channel frames, at one and two lanes, and fail when the error grows by more than
-0.0002 cycles from one iteration to the next or exceeds 0.005 cycles after three.
-They fail with the earlier removal (worst 0.041 cycles after three iterations) and
-pass with release 1.5's (worst 0.0028 cycles at one lane, 0.0040 at two). Release
+0.0002 cycles from one iteration to the next or exceeds 0.005 cycles after three. These
+bounds hold on these frames and are no figure of the specification. They fail with the
+earlier removal (worst 0.041 cycles after three iterations) and pass with release 1.5's
+(worst 0.0028 cycles at one lane, 0.0040 at two). On other legal frames the model, and
+with it release 1.5, converges far more slowly. On the checks' flat-channel frames with
+larger offsets, at one lane, the error after three iterations is 0.0072, 0.0039 and
+0.0112 cycles for 0.03 cycles a symbol and 0.0196, 0.0126 and 0.0232 for 0.05, on seeds
+1 to 3 (the model's ``phase_errors`` on ``flat_uplink``, run for this note). Frames whose
+two users' channels are alike across the antennas converge slowly at small offsets too.
+At 0.006 cycles a symbol, with the gains correlated 0.89 and 0.98 across the antennas,
+the error after three iterations is 0.0083 and 0.0137 cycles (a variant of
+``flat_uplink`` with correlated gains, run for this note and not kept). The specification therefore states, for offsets within 0.012 cycles a
+symbol and without noise, only that the error after three iterations is no more than
+0.0002 cycles above that after one, and gives no bound (section 3.7). Release
 1.5's bench checks that every AXI4-Lite ready and valid is 0 from the cycle in which
 ``frame_ready`` falls after ``rst_n`` falls to the fifth clk_axi edge after the
 release, with a write and a read response pending at the reset, and fails on release

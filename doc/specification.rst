@@ -265,11 +265,11 @@ turns by its own phase less user u's estimate, so its part of the correlation fo
 b[s] from symbol to symbol once v's estimate has settled. The removal fits that pattern,
 together with the constant part that is user u's own, to the four correlations by least
 squares and takes the fitted part of v away, where norm / 2^30 is one less the squared
-magnitude of the pattern's mean. With two users whose carrier offsets differ, the largest
-error of a user's symbol phases against its symbol 0 then grows by no more than 0.0002
-cycles from one iteration to the next and is within 0.005 cycles after three iterations, at
-40 dB SNR or without noise and with offsets of up to 0.05 cycles a symbol (the model's
-checks hold every frame of this kind that they run to these figures). The component of
+magnitude of the pattern's mean. With two users whose carrier offsets are within 0.012
+cycles a symbol, and without noise, the largest error of a user's symbol phases against its
+symbol 0 is no more than 0.0002 cycles larger after three iterations than after one. How
+far it falls depends on how alike the users' channels are across the antennas, and no
+bound is given. Larger offsets are not covered. The component of
 user u's phases along P[u][s] P[v][s] is taken for v's, so with three users only part of
 each pattern is estimated, and with four users on four symbols no phase can be estimated
 and the phases stay where they are. The slope takes the adjacent-tone phase step of the

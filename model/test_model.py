@@ -169,7 +169,7 @@ def test_convergence_two_users():
 # Two users with opposite offsets over the iterations
 # ----------------------------------------------------------------------------
 
-TWO_USER_TOLERANCE = 0.005   # cycles, after three iterations (specification, section 3.7)
+TWO_USER_TOLERANCE = 0.005   # cycles, after three iterations on these frames only
 NOISE_ALLOWANCE    = 0.0002  # cycles that one more iteration may add at the noise floor
 TWO_USER_SEEDS     = [903, 904] + list(range(906, 916))
 OFFSET_STEPS       = (0.004, 0.0055, 0.006)
