@@ -134,18 +134,107 @@ diff -ru a/rtl/sequencer.sv b/rtl/sequencer.sv
    always_ff @(posedge clk) begin
      if (rst)
        load_base_user <= '0;
+diff -ru a/rtl/tone_estimator.sv b/rtl/tone_estimator.sv
+--- a/rtl/tone_estimator.sv
++++ b/rtl/tone_estimator.sv
+@@ -19,6 +19,9 @@
+   // The inputs of the other configuration are left unread
+   /* verilator lint_off UNUSEDSIGNAL */
+ 
++  // Sums final, one cycle before the update starts (lane estimator)
++  input  logic              hold,
++
+   // Channel estimate at edge 12 (lane estimator)
+   input  logic              h_valid,
+   input  logic [31:0]       h,
+@@ -380,28 +383,66 @@
+     // Accumulators
+     // ------------------------------------------------------------------------
+ 
+-    logic [29:0] spread_sum_i;
+-    logic [29:0] spread_sum_q;
++    // Two banks, each on a gate of its own. A pass accumulates into one while
++    // the other shows the pass before, whose sums the update unit reads
++    // until its removal and angles end, after the next pass has begun. The
++    // banks change over when the sums are final, one cycle before the update
++    // starts.
++    logic sum_bank;
+ 
+-    assign spread_sum_i = corr_c[spread_tag[16]][59:30] + 30'($signed(spread_round_i));
+-    assign spread_sum_q = corr_c[spread_tag[16]][29:0] + 30'($signed(spread_round_q));
++    always_ff @(posedge clk) begin
++      if (rst)
++        sum_bank <= 1'b0;
++      else if (hold)
++        sum_bank <= ~sum_bank;
++    end
++
++    for (genvar b = 0; b < 2; b++) begin : g_bank
++      logic             bank_on;
++      logic             bank_enable;
++      logic             bank_clk;
++      logic [3:0][59:0] sums_c;
++      logic [59:0]      sums_g;
++      logic [29:0]      sum_i;
++      logic [29:0]      sum_q;
++
++      assign bank_on     = sum_bank == 1'(b);
++      assign bank_enable = rst | (bank_on & (busy | clear | (drain != '0)));
++
++      clock_gate u_clock_gate (
++        .clk     (clk),
++        .en      (bank_enable),
++        .test_en (test_mode),
++        .gclk    (bank_clk)
++      );
++
++      assign sum_i = sums_c[spread_tag[16]][59:30] + 30'($signed(spread_round_i));
++      assign sum_q = sums_c[spread_tag[16]][29:0] + 30'($signed(spread_round_q));
++
++      always_ff @(posedge bank_clk) begin
++        if (rst || (clear && bank_on))
++          sums_c <= '0;
++        else if (spread_valid[16] && bank_on)
++          sums_c[spread_tag[16]] <= {sum_i, sum_q};
++      end
+ 
+-    always_ff @(posedge gated_clk) begin
+-      if (rst | clear)
+-        corr_c <= '0;
+-      else if (spread_valid[16])
+-        corr_c[spread_tag[16]] <= {spread_sum_i, spread_sum_q};
+-    end
++      always_ff @(posedge bank_clk) begin
++        if (rst || (clear && bank_on))
++          sums_g <= '0;
++        else if (neighbour_valid[1] && !neighbour_q[1] && bank_on)
++          sums_g[59:30] <= sums_g[59:30] + 30'($signed(neighbour_round));
++        else if (neighbour_valid[1] && neighbour_q[1] && bank_on)
++          sums_g[29:0] <= sums_g[29:0] + 30'($signed(neighbour_round));
++      end
+ 
+-    always_ff @(posedge gated_clk) begin
+-      if (rst | clear)
+-        corr_g <= '0;
+-      else if (neighbour_valid[1] && !neighbour_q[1])
+-        corr_g[59:30] <= corr_g[59:30] + 30'($signed(neighbour_round));
+-      else if (neighbour_valid[1] && neighbour_q[1])
+-        corr_g[29:0] <= corr_g[29:0] + 30'($signed(neighbour_round));
++      // The bank's gate is open while a sum can reach it
++      assert property (@(posedge clk) disable iff (rst || !checks_on)
++        bank_on && (spread_valid[16] || neighbour_valid[1] || clear) |-> bank_enable);
+     end
+ 
++    assign corr_c = sum_bank ? g_bank[0].sums_c : g_bank[1].sums_c;
++    assign corr_g = sum_bank ? g_bank[0].sums_g : g_bank[1].sums_g;
++
+     always_ff @(posedge clk) begin
+       if (rst)
+         acc_valid <= 1'b0;
 diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
 --- a/rtl/update_unit.sv
 +++ b/rtl/update_unit.sv
-@@ -19,6 +19,7 @@
- 
-   // Pass update
-   input  logic                         prepare,
-+  input  logic                         hold_sums,
-   input  logic                         start,
-   input  logic [LANES-1:0]             pass_users,
-   input  logic [1:0]                   pass_base_user,
-@@ -28,7 +29,8 @@
+@@ -28,7 +28,8 @@
    input  logic [LANES-1:0][59:0]       corr_g,
    input  logic [3:0][59:0]             corr_img,
    input  logic [3:0][29:0]             corr_pow,
@@ -155,52 +244,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
  
    // Register copies
    input  logic                         load_pass,
-@@ -182,6 +184,28 @@
-     end
-   end
- 
-+  // Sums held from the cycle before the start, each lane's on a gate of its
-+  // own. The next pass clears the estimators' accumulators at its go, and the
-+  // removal and the angles of a frame with other users run on after it.
-+  logic [3:0][59:0] held_c [LANES];
-+  logic [59:0]      held_g [LANES];
-+
-+  for (genvar l = 0; l < LANES; l++) begin : g_held
-+    logic held_clk;
-+
-+    clock_gate u_clock_gate (
-+      .clk     (clk),
-+      .en      (hold_sums),
-+      .test_en (test_mode),
-+      .gclk    (held_clk)
-+    );
-+
-+    always_ff @(posedge held_clk) begin
-+      held_c[l] <= corr_c[l];
-+      held_g[l] <= corr_g[l];
-+    end
-+  end
-+
-   // Sum and phase of the angle. The symbol sums come from the removal's
-   // totals when the frame has other users.
-   logic        in_program;
-@@ -201,13 +225,13 @@
-     corr_read = '0;
-     for (int l = 0; l < LANES; l++) begin
-       if (read_lane == 2'(l))
--        corr_read = corr_c[l][read_symbol];
-+        corr_read = held_c[l][read_symbol];
-     end
-   end
- 
-   always_comb begin
-     if (item_last)
--      issue_corr = corr_g[issue_lane];
-+      issue_corr = held_g[issue_lane];
-     else if (removing)
-       issue_corr = total_read;
-     else
-@@ -232,8 +256,10 @@
+@@ -232,8 +233,10 @@
  
    // Pair 4l + v takes user v out of lane l's four sums. The pairs of a pass
    // run one after the other in increasing order, PAIR_STEPS steps each. The
@@ -213,7 +257,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
    localparam int         PAIRS         = 4 * LANES;
    localparam int         PAIR_W        = $clog2(PAIRS);
    localparam logic [5:0] PAIR_STEPS    = 6'd38;
-@@ -266,6 +292,7 @@
+@@ -266,6 +269,7 @@
    logic [PAIR_W-1:0] pair_now;
    logic [PAIR_W-1:0] pair_next;
    logic              has_next;
@@ -221,7 +265,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
    logic              prepare_go;
    logic              prologue;
    logic              program_run;
-@@ -282,7 +309,7 @@
+@@ -282,7 +286,7 @@
      end
    end
  
@@ -230,7 +274,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
    assign in_program  = remove_start | program_run;
    assign has_next    = pending != '0;
    assign pair_next   = first_pair(pending);
-@@ -294,6 +321,13 @@
+@@ -294,6 +298,13 @@
    assign remove_active = prologue | in_program | division_busy;
  
    always_ff @(posedge clk) begin
@@ -244,7 +288,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
      if (rst || frame_start) begin
        pending     <= '0;
        pair_now    <= '0;
-@@ -360,7 +394,7 @@
+@@ -360,7 +371,7 @@
    assign code_to_sums    = prologue | (step < 6'd8);
    assign code_other      = code_pair[1:0];
    assign code_symbol     = code_index[2:1];
@@ -253,7 +297,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
    assign code_phase_user = code_index[0] ? code_other : code_user;
  
    // Valid bits on clk, the rest on the gated clock
-@@ -901,19 +935,34 @@
+@@ -901,19 +912,34 @@
    end
  
    // ==========================================================================
@@ -292,7 +336,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
  
    always_ff @(posedge clk) begin
      if (rst)
-@@ -925,7 +974,7 @@
+@@ -925,7 +951,7 @@
    always_ff @(posedge clk) begin
      if (rst)
        copy_base <= '0;
@@ -301,7 +345,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
        copy_base <= load_base_user;
    end
  
-@@ -933,11 +982,11 @@
+@@ -933,11 +959,11 @@
      if (rst) begin
        phase_load <= '0;
        beta_load  <= 1'b0;
@@ -315,7 +359,7 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
      end
    end
  
-@@ -951,6 +1000,7 @@
+@@ -951,6 +977,7 @@
    end
  
    assign beta_value = beta_state;
@@ -323,15 +367,14 @@ diff -ru a/rtl/update_unit.sv b/rtl/update_unit.sv
  
    // ==========================================================================
    // Checks
-@@ -983,6 +1033,16 @@
+@@ -983,6 +1010,15 @@
    a_prepared : assert property (@(posedge clk) disable iff (rst || !checks_on)
      remove_start |-> !prologue && !division_busy);
  
-+  // The held sums are those that the estimators hold at the start
-+  for (genvar l = 0; l < LANES; l++) begin : g_held_check
-+    a_sums_held : assert property (@(posedge clk) disable iff (rst || !checks_on)
-+      accept |-> held_c[l] == corr_c[l] && held_g[l] == corr_g[l]);
-+  end
++  // The sums that the update reads stay as they were at its start until it
++  // ends, also after the next pass's go
++  a_sums_kept : assert property (@(posedge clk) disable iff (rst || !checks_on)
++    busy && !frame_start |-> $stable(corr_c) && $stable(corr_g));
 +
 +  // An update has ended before the next one starts
 +  a_update_free : assert property (@(posedge clk) disable iff (rst || !checks_on)
@@ -375,15 +418,23 @@ diff -ru a/rtl/yushan_est.sv b/rtl/yushan_est.sv
      .readout_start   (readout_start),
      .readout_users   (readout_users),
      .readout_done    (readout_done)
-@@ -570,6 +573,7 @@
-     .frame_start    (frame_start),
-     .image_init     (image_init),
-     .prepare        (pass_start),
-+    .hold_sums      (update_hold),
-     .start          (update_start),
-     .pass_users     (pass_users),
-     .pass_base_user (pass_base_user),
-@@ -579,7 +583,8 @@
+@@ -423,6 +426,7 @@
+       .rst         (rst),
+       .test_mode   (test_mode),
+       .clear       (pass_start),
++      .hold        (update_hold),
+       .enable      (lane_active[lane]),
+       .h_valid     (h_valid[lane]),
+       .h           (h[lane]),
+@@ -457,6 +461,7 @@
+     .rst         (rst),
+     .test_mode   (test_mode),
+     .clear       (pass_start),
++    .hold        (1'b0),
+     .enable      (resid_active),
+     .h_valid     (1'b0),
+     .h           ('0),
+@@ -579,7 +584,8 @@
      .corr_g         (corr_g),
      .corr_img       (corr_img),
      .corr_pow       (corr_pow),
@@ -393,7 +444,7 @@ diff -ru a/rtl/yushan_est.sv b/rtl/yushan_est.sv
      .load_pass      (load_pass),
      .load_base_user (load_base_user),
      .phase_load     (phase_load),
-@@ -642,6 +647,7 @@
+@@ -642,6 +648,7 @@
      .s_axi_rdata     (s_axi_rdata),
      .s_axi_rresp     (s_axi_rresp),
      .busy            (busy),
@@ -401,7 +452,7 @@ diff -ru a/rtl/yushan_est.sv b/rtl/yushan_est.sv
      .frame_finished  (frame_done),
      .frame_aborted   (aborted),
      .frame_restarted (load_restart),
-@@ -724,6 +730,11 @@
+@@ -724,6 +731,11 @@
    a_write_address : assert property (@(posedge clk) disable iff (rst || !checks_on)
      addresses_match(word_we, word_addr, $past(s1_pair, 16)));
  
