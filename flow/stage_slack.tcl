@@ -107,7 +107,7 @@ set stage_map {
     g_lane.u_user_lane      {sum_* pr_hold *_11}                        11
     g_lane.u_user_lane      {h h_* pr}                                  12
 
-    g_lane.u_tone_estimator {drain g_channel.walsh_used}                -
+    g_lane.u_tone_estimator {drain g_channel.walsh_used g_channel.sum_bank} -
     g_lane.u_tone_estimator {g_channel.walsh_* g_channel.pr_last_symbol
                              g_channel.tone_last g_channel.spread_run
                              g_channel.spread_symbol g_channel.h_first
@@ -120,9 +120,9 @@ set stage_map {
     g_lane.u_tone_estimator {g_channel.spread_valid g_channel.spread_last} {$bit}
     g_lane.u_tone_estimator {g_channel.spread_tag}                      {14 + $bit / 2}
     g_lane.u_tone_estimator {g_channel.spread_?_high g_channel.spread_?_low
-                             corr_g}                                    15
+                             corr_g g_channel.g_bank.sums_g}            15
     g_lane.u_tone_estimator {g_channel.spread_round_*}                  16
-    g_lane.u_tone_estimator {corr_c acc_valid}                          17
+    g_lane.u_tone_estimator {corr_c g_channel.g_bank.sums_c acc_valid}  17
 
     u_resid_estimator       {drain g_residual.pass_*}                   -
     u_resid_estimator       {g_residual.residual_valid
