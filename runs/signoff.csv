@@ -83,6 +83,20 @@ yushan_est_1_5,setup_slack_ns,0.044912
 yushan_est_1_5,synth_cells,57429
 yushan_est_1_5,timed_endpoints,52354
 yushan_est_1_5,wire_length_um,684380
+yushan_est_1_6,bench_iteration_cycles,7783
+yushan_est_1_6,cell_area_um2,10066.4
+yushan_est_1_6,core_area_um2,63723.3
+yushan_est_1_6,die_area_um2,65941.8
+yushan_est_1_6,excepted_endpoints,8
+yushan_est_1_6,exceptions,10
+yushan_est_1_6,hold_slack_ns,0.0128
+yushan_est_1_6,max_delays_ns,7.66664
+yushan_est_1_6,period_ns,0.88888
+yushan_est_1_6,power_mw,62.8573
+yushan_est_1_6,setup_slack_ns,0.043744
+yushan_est_1_6,synth_cells,58045
+yushan_est_1_6,timed_endpoints,53668
+yushan_est_1_6,wire_length_um,707020
 yushan_est_eco,bench_iteration_cycles,7783
 yushan_est_eco,cell_area_um2,9146.3
 yushan_est_eco,core_area_um2,63723.3
