@@ -66,14 +66,18 @@ are both high, the block takes ``frame_users`` and the AXI4-Lite settings (secti
 and starts loading. A ``frame_users`` of 0 is taken as 1, and 5 to 7 as 4.
 
 ``frame_abort`` is sampled in every cycle. While the block loads samples or runs its
-iterations, a high ``frame_abort`` ends the frame. A ``frame_abort`` high in the cycle of
-the frame handshake aborts that frame. The block raises ``frame_ready`` in the second
+iterations, a high ``frame_abort`` ends the frame. A ``frame_abort`` high in the cycle
+of the frame handshake aborts that frame. The block raises ``frame_ready`` in the second
 cycle after the one in which ``frame_abort`` is high, sends no estimate and gives no
-``frame_done``, and sets the ABORTED status bit. Every clock gate of the datapath is closed from the 31st cycle after
-``frame_ready`` rises (specification, section 8.1). While the block is idle or reading
-out its estimates, ``frame_abort`` is ignored, and a read-out always completes. The
-read-out starts in the cycle after the last update ends, five cycles before
-``est_valid`` first rises, so an abort in those five cycles is ignored too.
+``frame_done``, and sets the ABORTED status bit. Every clock gate of the datapath is
+closed from the 31st cycle after ``frame_ready`` rises (specification, section 8.1),
+except in releases 1.5 and 1.6 the update unit's, which stays open while an update that
+had started, or the first codes of the aborted pass's removal, run on. While the block
+is idle or reading out its estimates, ``frame_abort`` is ignored, and a read-out always
+completes. The read-out starts in the cycle after the last update releases it (at cycle
+39 of the table in section 5 of the specification, or in release 1.5 after the last
+update's removal), five cycles before ``est_valid`` first rises, so an abort in those
+five cycles is ignored too.
 
 ``frame_done`` is high for one cycle, the cycle after the beat with ``est_last`` is
 accepted. ``frame_ready`` rises in the same cycle.
@@ -126,7 +130,9 @@ write address and write data are both valid: ``s_axi_awready`` and ``s_axi_wread
 high together for one cycle. It then answers with ``s_axi_bvalid`` until ``s_axi_bready``
 and takes no new write meanwhile. It takes a read (``s_axi_arready`` high for one cycle)
 when no read response is pending, and answers with ``s_axi_rvalid`` until
-``s_axi_rready``. The response is always OKAY. ``awprot`` and ``arprot`` are ignored.
+``s_axi_rready``. In release 1.6 the answer to a read of IMAGE, CPE or SLOPE waits while
+an update runs, at most until cycle 152 of the update (section 5.3). The response is
+always OKAY. ``awprot`` and ``arprot`` are ignored.
 
 5.2 Clock edge
 --------------
@@ -170,13 +176,15 @@ Implementation  VERSION  GRADE  ID read
 1.3             0x13     1      0x5945_1311
 1.4             0x14     1      0x5945_1411
 1.5             0x15     1      0x5945_1511
+1.6             0x16     1      0x5945_1611
 ==============  =======  =====  ===========
 
 The ID values are those of this block's single lane (NUM_LANES = 1). Releases 1.0 and 1.1
 read alike, so software and production test can tell release 1.2 and the 1.125 GHz
 grade from them but not the two from each other. The grade has release 1.2's function,
 and releases 1.3 and 1.4 have the grade's function and clocks. Release 1.5 has the
-grade's clocks and the repaired function of section 7.13.
+grade's clocks and the repaired function of section 7.13, and release 1.6 release 1.5's
+function with the pass time of section 7.14.
 
 BUSY is 1 from the frame handshake until the frame ends or is aborted. DONE is set when
 a frame ends with its last estimate, ABORTED when a frame is aborted and RESTART when a
@@ -188,17 +196,19 @@ set and FRAMES counts at the first clk_axi edge after the end of the cycle in wh
 which ``frame_ready`` rises after the abort, and RESTART at the first clk_axi edge after
 the end of the cycle that follows the restarting beat's acceptance.
 
-IMAGE, CPE and SLOPE hold the values after the last update of the last frame. At a
-frame handshake they return to the frame's start values (zero phases, IMAGE_INIT),
-one clk cycle after the handshake. The channel estimates of a frame were formed with
-the phases before its last update. Values of users beyond the frame's count are those
-of the start of the frame (zero phases). An abort stops the pass in progress at once;
-an update that has already started completes and its values show in these registers,
-and an update that has not started when the abort is taken is not run. An update runs to
-its end if ``frame_abort`` is first high in its start cycle (cycle 21 of the table in
-section 5 of the specification) or later. It stores its last value at cycle 38, or in
-release 1.5 38 (U - 1) cycles later in a frame of U users, which may be after the block
-is idle again, and until then a read returns the old or the new value of each register.
+IMAGE, CPE and SLOPE hold the values after the last update of the last frame. At a frame
+handshake they return to the frame's start values (zero phases, IMAGE_INIT), one clk
+cycle after the handshake. The channel estimates of a frame were formed with the phases
+before its last update. Values of users beyond the frame's count are those of the start
+of the frame (zero phases). An abort stops the pass in progress at once; an update that
+has already started completes and its values show in these registers, and an update that
+has not started when the abort is taken is not run. An update runs to its end if
+``frame_abort`` is first high in its start cycle (cycle 21 of the table in section 5 of
+the specification) or later. It stores its last value at cycle 38, and in releases 1.5
+and 1.6 at cycle 38 + 38 (U - 1) in a frame of U users (cycle 152 with four), which may
+be after the block is idle again. In release 1.6 a read of IMAGE, CPE or SLOPE waits
+until then and returns the new value. In the earlier releases a read until then returns
+the old or the new value of each register.
 
 5.4 Requests that meet
 ----------------------
@@ -214,7 +224,7 @@ Write of 1 to a status bit as the block sets it         The bit stays set
 Write to CONTROL or IMAGE_INIT during a frame           Stored, and used from the next frame handshake
 Write to IMAGE_INIT stored at the frame handshake edge  Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
 Write to CONTROL stored at the frame handshake edge     Taken by the next frame (CONTROL is read at the handshake)
-Read of IMAGE, CPE or SLOPE as an update stores it      Returns the old or the new value, never a mix of bits
+Read of IMAGE, CPE or SLOPE while an update runs        Release 1.6: waits for the update's end and returns the new value; earlier: the old or the new value, never a mix of bits
 Write address before write data, or the reverse         The slave waits for both; the order is free
 New read while a read response is pending               Not taken until the response is accepted
 New write while a write response is pending             Not taken until the response is accepted
@@ -362,21 +372,22 @@ them true. A lockup latch where a chain passes from one clock branch to another 
 shift cycle. The chains of each implementation are given in the following table as
 flip-flops, output polarity and lockup latches, as the scan shift check of each routed
 database found them. Releases 1.1 and 1.2 keep release 1.0's chains. Releases 1.3 and
-1.4 hold 10,433 flip-flops, nine more than the grade's 10,424, and release 1.5 holds
-11,326, with the registers of its removal step (section 7.13).
+1.4 hold 10,433 flip-flops, nine more than the grade's 10,424, release 1.5 holds
+11,326, with the registers of its removal step (section 7.13), and release 1.6 holds
+11,629, with the second bank of the lane's sums (section 7.14).
 
-=====  ===========  ============  ===================  ===================  ===================  ===================  ===================
-Chain  Input        Output        Releases 1.0 to 1.2  Grade                Release 1.3          Release 1.4          Release 1.5
-=====  ===========  ============  ===================  ===================  ===================  ===================  ===================
-0      scan_in[0]   scan_out[0]   1,303, inverted, 1   1,303, inverted, 1   1,305, inverted, 1   1,305, inverted, 1   1,416, true, 1
-1      scan_in[1]   scan_out[1]   1,303, inverted, 1   1,303, inverted, 1   1,304, true, 1       1,304, true, 1       1,416, true, 1
-2      scan_in[2]   scan_out[2]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0
-3      scan_in[3]   scan_out[3]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,415, inverted, 0
-4      scan_in[4]   scan_out[4]   1,303, inverted, 1   1,303, inverted, 0   1,304, true, 1       1,304, true, 0       1,416, true, 1
-5      scan_in[5]   scan_out[5]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0
-6      scan_in[6]   scan_out[6]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0
-7      scan_in[7]   scan_out[7]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,415, inverted, 0
-=====  ===========  ============  ===================  ===================  ===================  ===================  ===================
+=====  ===========  ============  ===================  ===================  ===================  ===================  ===================  ===================
+Chain  Input        Output        Releases 1.0 to 1.2  Grade                Release 1.3          Release 1.4          Release 1.5          Release 1.6
+=====  ===========  ============  ===================  ===================  ===================  ===================  ===================  ===================
+0      scan_in[0]   scan_out[0]   1,303, inverted, 1   1,303, inverted, 1   1,305, inverted, 1   1,305, inverted, 1   1,416, true, 1       1,454, true, 1
+1      scan_in[1]   scan_out[1]   1,303, inverted, 1   1,303, inverted, 1   1,304, true, 1       1,304, true, 1       1,416, true, 1       1,454, true, 1
+2      scan_in[2]   scan_out[2]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0       1,454, true, 0
+3      scan_in[3]   scan_out[3]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,415, inverted, 0   1,453, inverted, 0
+4      scan_in[4]   scan_out[4]   1,303, inverted, 1   1,303, inverted, 0   1,304, true, 1       1,304, true, 0       1,416, true, 1       1,454, true, 0
+5      scan_in[5]   scan_out[5]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0       1,453, inverted, 0
+6      scan_in[6]   scan_out[6]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,416, true, 0       1,454, true, 0
+7      scan_in[7]   scan_out[7]   1,303, inverted, 0   1,303, inverted, 0   1,304, true, 0       1,304, true, 0       1,415, inverted, 0   1,453, inverted, 0
+=====  ===========  ============  ===================  ===================  ===================  ===================  ===================  ===================
 
 7.7 Hand-off views
 ------------------
@@ -570,3 +581,25 @@ update unit less the per-tone removal's in the tone estimator, and all are on th
 chains of section 7.6. The spare cells are release 1.4's 182 in 13 groups, created at
 placement. Their places are given in ``build/yushan_est_1_5/reports/6_spares.tsv`` of a
 build.
+
+7.14 Release 1.6
+----------------
+
+Release 1.6 takes the place of release 1.5, 1.4, 1.3, the grade or release 1.2 in a
+parent without a change to the floorplan. Its LEF has release 1.5's size and the same
+536 PIN sections, shapes and layers, with its own obstructions, and its supply pins and
+bump feed points are those of section 7.3. Its views are in ``views/1_6``. Like release
+1.5 it is closed at the grade's 888.88 ps and may be clocked at 1.0625 GHz with the same
+views and port budgets (section 7.13). The ID register reads 0x5945_1611 (section 5.3).
+
+Release 1.6 has release 1.5's function, removal and estimates. Every pass of a frame
+of two to four users takes 7,783 cycles, as in a frame of one user, so the first
+estimate of a frame of one iteration comes 7,783 cycles later for each further user
+(specification, section 5), where release 1.5 takes 38 cycles more a pass for each
+further user. A read of IMAGE, CPE or SLOPE waits while an update runs (section 5.3).
+
+Release 1.6 holds 303 flip-flops more than release 1.5, most of them the second bank
+of the lane's correlation sums, each bank behind a unit gate of its own, and all are
+on the scan chains of section 7.6. The spare cells are release 1.5's 182 in 13 groups,
+created at placement. Their places are given in
+``build/yushan_est_1_6/reports/6_spares.tsv`` of a build.

@@ -5,10 +5,11 @@ Yushan-EST Known Limits
 1. Design state
 ===============
 
-Yushan-EST is released as seven implementations of one design. Releases 1.0 to 1.3 and
+Yushan-EST is released as eight implementations of one design. Releases 1.0 to 1.3 and
 the 1.125 GHz grade ended in SIGNOFF PASS at the release bars in their release runs
 (runs 7 to 11, release 1.3 after its fault was mended), release 1.4 with all six
-configurations in run 12, and release 1.5 in run 13. The limits below remain in them.
+configurations in run 12, release 1.5 in run 13 and release 1.6 in run 14. The limits
+below remain in them.
 Each is also written down where it applies, in the specification, the interface or the
 run record that is named.
 
@@ -35,7 +36,27 @@ AXI4-Lite slave in the clk reset       A pending ``s_axi_bvalid`` or ``s_axi_rva
 
 Release 1.5's removal leaves the component of a user's symbol phases along its sign
 product with another user unestimated, so with three users only part of each phase
-pattern is estimated, and with four users none (specification, section 3.7).
+pattern is estimated, and with four users none (specification, section 3.7). Release
+1.6 has the same removal.
+
+1.2 Release 1.5's pass time
+---------------------------
+
+Release 1.5 misses the pass time that the specification states in section 5, and
+release 1.6 meets it. A parent that has integrated release 1.5 keeps the miss until it
+takes release 1.6. The figures are given in the following table, in cycles from the
+last sample beat to the first estimate with one iteration (the bench's ``pass_time``
+test), and the cause is that release 1.5's update holds the next pass until its
+removal and angles end, although that pass serves other users.
+
+=========================  ===========  ========================  ===========
+Frame                      Section 5    Release 1.5               Release 1.6
+=========================  ===========  ========================  ===========
+One user                   7,803        7,803                     7,803
+Two users                  15,586       15,662                    15,586
+Three users                23,369       23,597                    23,369
+Pass, two to four users    7,783        7,821 to 7,897 (missed)   7,783
+=========================  ===========  ========================  ===========
 
 2. Models and estimates
 =======================
@@ -122,6 +143,20 @@ The other six are in lines that release 1.5's patch did not change and have no b
 test yet. The release 1.0 proof of ``first_q`` was not rerun on release 1.5's update
 unit.
 
+Release 1.6's draw leaves eight survivors, within the same bars (26 of 30 and 16 of
+20), in ``make r16_bench`` and the working build's sign-off. Seven are release 1.5's in
+the same lines under new numbers: 18 (the divide counter's reset), 28 (the CORDIC's
+valid reset constant), 29 (the sample reader's request), 93 (image compensation's
+valid reset), 101 (the lane gate's enable), 102 (the residual estimator's
+``entry_valid``) and 103 (``first_q``). Mutant 16 is new: the enable of the lane's
+second bank gate stuck at 1, so that the bank is clocked in every pass and holds its
+value by its own enables. Only power shows it, and sign-off's prover sets clock gates
+aside. A bench check of the gates was tried and refused by sign-off, which allows no
+bench to reach inside the design. The first version of release 1.6's RTL, with the
+banks as an unpacked array, gave Yosys a memory that sign-off's prover could not
+model, so no survivor was tried for equivalence and the draw failed (23 of 30), and
+the banks are written as two named registers per bank.
+
 3.3 ECO and metal-only changes
 ------------------------------
 
@@ -153,9 +188,10 @@ figure is the one signed off.
 The grade's early sign-off judges the placed layout's constraints, taps and structure,
 not its slack. The placed timing of run 10 is the layout tool's report with the scan
 flip-flops, clock gates, derates and uncertainty in and ideal clocks. CI runs the
-grade's and releases 1.3's and 1.4's early sign-off on their synthesized netlists, and
+grade's and releases 1.3's to 1.5's early sign-off on their synthesized netlists, and
 their placements with the floorplan and scan targets run in ``make signoff``. Release
-1.5 is placed in CI, as release 1.0 is.
+1.6 is placed in CI, as release 1.0 is. Mutants and coverage run in CI on releases 1.0
+and 1.6 only.
 
 Release 1.3's early sign-off and CI's placed netlist come before the clock tree, so the
 SRAM gates' placement and taps are checked at the tree stage and on the routed
@@ -167,6 +203,10 @@ gate-level simulation beside it, not on an idle machine.
 
 3.7 Abort points in release 1.5
 -------------------------------
+
+In release 1.6 every pass takes 7,783 cycles, so the run's aborts land where it plans
+them, and a read of the update's registers waits until the update ends, so the run
+reads one state. What follows holds for release 1.5 only.
 
 The bench's ``abort_points`` run places its aborts from a pass length that it derives
 from a one-user frame and a multi-user frame, which in release 1.5 differ by 38 cycles
@@ -280,3 +320,34 @@ stay (54.4% of the core at placement, limit 56%). Its 3,639 hold buffers exceed 
 grade's 3,584, which was release 1.4's limit, and release 1.5's own check holds them to
 the grade's count in proportion to the flip-flops (3,894). The removal runs only in
 frames of more than one user, so the workload's power (one user) rose by 0.23 mW.
+
+4.10 Release 1.6's lanes and aborts
+-----------------------------------
+
+Release 1.6 restores the pass time where the next pass serves other users than the
+update's, which with the built single lane is every pass of a frame of two or more
+users. Where the lanes cover a frame of two or more users, which only NUM_LANES of 2 or
+3 allows, the next pass serves the same users and waits for the whole update, so an
+iteration takes 7,864 cycles for two users on two lanes, and 7,869 and 8,021 cycles
+for two and three users on three lanes, above the specification's 7,800 (section 5).
+Release 1.5 takes the same. These figures come from the bench's runs on copies of the
+RTL at those lane counts with expected files of the model at the same count, with a
+span print added to a copy of the bench. At two and three lanes the workload run
+fails on this bound, the abort run on its one-lane update lead of 23 cycles, and at
+three lanes the abort points run, which needs a frame of several passes. The other
+runs pass. No lane count but one is built or signed off.
+
+After an abort in release 1.6 the update unit may go on after the block is idle: an
+update that had started ends its removal and angles, and where the abort came in the
+next pass, that pass's first codes, mean and reciprocal are still made once the
+update ends, though no update will read them. Only the update unit's gate stays open
+for it, by the RTL's schedule up to about 160 cycles after ``frame_ready`` rises.
+
+4.11 Release 1.6's size
+-----------------------
+
+The second bank of the lane's sums takes release 1.6 to 58,045 cells at synthesis and
+11,629 scan flip-flops, 16% above the statement of work's 50,000 cells. Its hold
+buffers (3,600) stay under its own limit, the grade's 3,584 in proportion to the
+flip-flops (3,997).
+

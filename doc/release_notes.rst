@@ -5,11 +5,10 @@ Yushan-EST Release Notes
 1. Implementations
 ==================
 
-Yushan-EST is one design built as seven implementations, all on the same die with the
+Yushan-EST is one design built as eight implementations, all on the same die with the
 same pins and supply pins. Releases 1.0, 1.1 and 1.2 run at 1.0625 GHz, the 1.125 GHz
-grade, release 1.3 and release 1.4 at 1.125 GHz, and release 1.5, closed at 1.125 GHz,
-at either clock. Releases are named by
-commit. Each implementation has its own sign-off configuration, build folder and
+grade, release 1.3 and release 1.4 at 1.125 GHz, and releases 1.5 and 1.6, closed at
+1.125 GHz, at either clock. Releases are named by commit. Each implementation has its own sign-off configuration, build folder and
 views, as the following table gives, with the release run that rebuilt it from a
 clean checkout.
 
@@ -27,9 +26,10 @@ Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x
 
 The integrator's notes are section 7 of the interface. The specification gives
 release 1.1 in section 8, release 1.2 in section 9, the grade in section 10 and
-release 1.3 in section 11, and release 1.5's removal in sections 3.7 and 5. Each figure below is given with the run that made it, and
-every power and IR-drop figure is an estimate, because it rests on the SRAMs'
-typical-only Liberty view and the 4 mW estimate of each SRAM.
+release 1.3 in section 11, release 1.5's removal in sections 3.7 and 5 and release 1.6
+in sections 5 and 14. Each figure below is given with the run that made it, and every
+power and IR-drop figure is an estimate, because it rests on the SRAMs' typical-only
+Liberty view and the 4 mW estimate of each SRAM.
 
 2. Release 1.1
 ==============
@@ -467,3 +467,99 @@ layout picture equal to the committed ones. The sign-off ended in SIGNOFF PASS a
 release bars (31 passed, faults 10 of 10, goals 5 of 5, record 16 of 16 against the
 working build's rows), every own check passed, and the run ended with ``RUN PASS``
 and the checkout unchanged.
+
+8. Release 1.6
+==============
+
+8.1 Cause
+---------
+
+Up to release 1.4 every pass of a frame of more than one user took 7,783 cycles, as
+the specification's section 5 states. Release 1.5's update unit ran its removal of
+the other users ahead of the angles, 38 cycles for each further user on one shared
+multiplier, and the sequencer started the next pass only on the update's done. With
+one lane that pass serves another user, whose phases the removal does not change, so
+each pass of a frame of U users took 7,783 + 38 (U - 1) cycles: the first estimate of a
+frame of two users and one iteration came 15,662 cycles after its last sample beat
+instead of 15,586, and of three users 23,597 instead of 23,369.
+
+8.2 Change
+----------
+
+Release 1.6 is built like release 1.5 from its patched RTL with one more patch
+(``eco/release_1_6.patch``), which sets VERSION 0x16 with GRADE 1. The update unit
+releases the next pass, and after the last pass the read-out, once the image
+coefficients are stored (cycle 38 of the table in section 5 of the specification)
+wherever that pass serves other users than the update's, and its removal and angles
+run on into the pass. Three things make that safe. The lane's estimator keeps its
+sums in two banks, each behind a clock gate of its own, and the update unit reads the
+bank of the last finished pass while the next pass accumulates into the other (the
+banks change over in the cycle before the update starts). The removal takes its lane
+users from its own copy of the pass base, and the next pass's first codes, mean and
+reciprocal, which read the phases, are made only once the angles are stored. And a
+read of IMAGE, CPE or SLOPE waits while an update runs, so that a read after an abort
+returns the update's values (interface, section 5.3). Where the next pass serves the
+same users, as in a one-user frame, the update holds it to its end as before, so the
+one-user timing and the 18-cycle latency are unchanged. The expected files are
+release 1.5's (``tests/cases_1_5``), and the bench passes all of them bit for bit.
+
+A first version copied the 300 bits of the lane's sums into the update unit at the
+update's start. Each copy is a register-to-register path between two gated groups,
+and its layout buffered nearly all of them for hold (4,104 hold buffers against the
+3,997 of release 1.6's own limit), so the copy gave way to the banks, which need none.
+A version with the banks as an unpacked array gave sign-off's mutant prover a memory
+that it could not model, and the banks are written as two named register sets.
+
+Release 1.6's bench (the same patch) adds the ``pass_time`` test: with one iteration,
+the first estimate of a frame of two and of three users must come 7,783 cycles for
+each further user after that of a frame of one user. It fails on release 1.5's RTL
+(7,859 and 7,897 a further user) and passes on release 1.6's (7,783). Sign-off's bench
+check takes at most twelve runs, which the earlier tests fill, so the test runs in the
+simulator as the own check ``r16_pass_time``, in CI, and behind the planted fault
+``r16_pass_wait``, which restores release 1.5's hold. The AXI4-Lite monitor also fails
+read data that changes without a new response, which catches a mutant of the read
+wait.
+
+8.3 Sign-off configuration and own checks
+-----------------------------------------
+
+The configuration is release 1.5's with release 1.5's goals: setup of at least +40 ps
+at SS, hold of at least 10 ps at FF and at most 62.87 mW on the workload. The own
+checks are the ``r16_*`` targets, those of release 1.5 with ``r16_pass_time`` added,
+and the abstract compared with release 1.5's. The hold buffer check takes the grade's
+3,584 buffers in proportion to the flip-flops, 3,997 for release 1.6's 11,629.
+
+8.4 Layout and sign-off
+-----------------------
+
+Release 1.6's working build (the RTL of commit 3205075, views committed in 6b9224f)
+routed with release 1.5's flow and settings, and its tap aim took the worst spread of
+the group means from 17.5 ps as routed to 9.0 ps in two rounds (6 nets rerouted),
+ending at 9.0 ps at SS and 8.4 ps at FF. Its sign-off (``signoff run signoff/yushan_est_1_6.toml -j 8 --record``,
+``runs/1_6_working_build.rst``) ended in SIGNOFF PASS with faults 11 of 11 and wrote release 1.6's rows of
+``runs/signoff.csv``, and every own check passed on the same database. Its figures
+against release 1.5's (run 13) are given in the following table.
+
+===========================================================  ==============  ==============
+Figure                                                       Release 1.5     Release 1.6
+===========================================================  ==============  ==============
+Worst setup at SS, ps                                        +44.9           +43.7
+Worst hold at FF, ps                                         +12.6           +12.8
+Cells at synthesis                                           57,429          58,045
+Flip-flops on the scan chains                                11,326          11,629
+Cell area, um2                                               9,931.7         10,066.4
+Hold buffers (own)                                           3,639           3,600
+Spread of the group means, SS / FF, ps (own)                 6.7 / 7.3       9.0 / 8.4
+SLVT share (own)                                             8.2%            9.3%
+Power on the workload, mW (estimate)                         62.68           62.86
+IR drop (estimate)                                           0.88%           0.89%
+First estimate, three users, one iteration, cycles           23,597          23,369
+===========================================================  ==============  ==============
+
+The stage slack check first failed on the working build, because its stage map did
+not know the banks' registers; they take the edges of the sums they replace (commit
+7e62cf5), and the check then passed. The five worst setup paths at SS run within the
+update unit's CORDIC (+43.7 and +44.0 ps), into the lane's rotation multiplier
+(+44.6 ps), from the lane's symbol tag into a bank's symbol sum (+44.7 ps) and from
+image compensation into the residual power (+45.0 ps). The workload's power rose by
+0.17 mW to 62.86 mW, 0.01 mW under the goal.

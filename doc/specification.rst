@@ -397,12 +397,28 @@ from start to copies, three lanes: 23). The testbench's workload run measures th
 iteration from the ports and prints it as ``FIGURE iteration_cycles``.
 
 In a frame of U users, with U of 2 or more, every pass's update starts with the removal
-of section 3.7. The update unit makes the first other user's codes, mean and reciprocal
-from the pass's go on, takes 38 cycles for each other user on one shared
-multiplier, and issues the angles 38 U - 34 cycles after the update starts. Every later
-event of the table therefore comes 38 (U - 1) cycles later, and a pass takes 7,783 +
-38 (U - 1) cycles (7,821, 7,859 and 7,897 for two, three and four users). A frame of
-one user has no removal, and its timing is that of the table.
+of section 3.7. The update unit takes 38 cycles for each pair of a lane and another
+user on one shared multiplier, and issues the angles 38 P + 4 cycles after the update
+starts for P pairs, so with one lane the last value is stored at cycle 38 + 38 (U - 1).
+The image coefficients are stored at cycle 38 as in the table. Where the next pass
+serves other users than the update's, whose phases the update does not change, the
+register copies are loaded and the next pass starts at cycle 39 as in the table, and
+the removal and angles run on into that pass. After the last pass the same holds for
+the read-out, which reads no phase. Every pass therefore starts 7,783 cycles after the
+one before, in frames of one to four users, and the first estimate of a frame of one
+iteration comes 7,783 cycles later for each further user (the testbench's
+``pass_time`` test). For this each lane's estimator keeps its sums in two banks, each
+behind a clock gate of its own. A pass accumulates into one bank, and the update unit
+reads the other, which holds the pass before until the next pass ends, so no sum is
+copied. The banks change over in the cycle before the update starts. The update unit
+makes the next pass's first codes, mean and reciprocal from its go on or, where the
+update runs on, once the angles are stored, since the codes read the phases.
+
+Where the lanes cover a frame of two or more users (NUM_LANES of 2 or 3), the next
+pass serves the same users and waits for the whole update, so an iteration takes
+7,864 cycles for two users on two lanes, and 7,869 and 8,021 cycles for two and three
+users on three lanes, above the bound of 7,800. The built block has one lane, where only
+a frame of one user is covered.
 
 6. Clocks, resets and modes
 ===========================
@@ -1070,6 +1086,12 @@ AXI4-Lite slave held in reset by the clk reset (interface, section 6). It keeps 
 0x5945_1511 (VERSION 0x15, GRADE 1). Its sign-off configuration is ``yushan_est_1_5``,
 with the grade's limits, constraints and modes and release 1.4's goals.
 
+In release 1.5 every update holds the next pass, and the read-out, until its removal and
+angles end, so each pass of a frame of U users takes 7,783 + 38 (U - 1) cycles (7,821,
+7,859 and 7,897 for two, three and four users) against the 7,783 of section 5, and a
+read of IMAGE, CPE or SLOPE during an update returns the old or the new value. Release
+1.6 (section 14) restores the pass time.
+
 13.1 Removal step
 -----------------
 
@@ -1097,3 +1119,48 @@ where release 1.4 repairs to 20 ps once, before the hold repair. The flavour tri
 takes SLVT cells back to LVT down to its 40 ps floor. The tap aim keeps a gate's tap
 chain as it was where no configuration keeps the setup floor. Hold buffers are held to
 the grade's 3,584 in proportion to the flip-flops, 3,894 for release 1.5's 11,326.
+
+14. Release 1.6
+===============
+
+Release 1.6 is release 1.5 with the pass time of section 5 restored: every pass starts
+7,783 cycles after the one before in frames of one to four users, where release 1.5
+takes 38 cycles more for each further user. The removal, its results and the 18-cycle
+latency are release 1.5's, and the expected files are those of ``tests/cases_1_5``. It
+keeps release 1.5's die, pins, supply pins, bump feed points, constraints, modes and
+goals, and reads 0x5945_1611 (VERSION 0x16, GRADE 1). Its sign-off configuration is
+``yushan_est_1_6``.
+
+14.1 Changes
+------------
+
+The changes are given in the following table.
+
+===============  ===========================================================================
+Unit             Change
+===============  ===========================================================================
+Update unit      Releases the next pass, and after the last pass the read-out, once the
+                 image coefficients are stored where that pass serves other users
+                 (section 5). Takes the lane users of a running removal from its own copy
+                 of the pass base, and starts the next pass's code prologue only once its
+                 angles are stored.
+Tone estimator   Keeps a lane's symbol and slope sums in two banks, each behind a clock
+                 gate of its own, and shows the update unit the bank of the last finished
+                 pass (section 5).
+Sequencer        Starts the next pass or the read-out on the update unit's release, and
+                 marks for the estimators the cycle in which the sums are final.
+AXI4-Lite slave  A read of IMAGE, CPE or SLOPE waits while an update runs (interface,
+                 section 5.3), since the update can end after the block is idle again.
+===============  ===========================================================================
+
+The bank gates are unit gates like those of release 1.4, each tapped from the
+ungated tree (section 12), so release 1.6 has eight register groups besides the
+ungated registers. Release 1.6 has 11,629 flip-flops, 303 more than release 1.5: the
+second bank of the lane's sums (300), the bank select and the update unit's release
+and prologue flags. Synthesis gives 58,045 cells.
+
+14.2 Layout
+-----------
+
+Release 1.6 is laid out with release 1.5's flow and settings. Hold buffers are held to
+the grade's 3,584 in proportion to the flip-flops, 3,997 for release 1.6's 11,629.
