@@ -155,6 +155,16 @@ detailed router's violation count.
      - 0
      - 65,707 cells, 54.4%
      - `13_release_1_5.rst`_
+   * - 14
+     - 728cad6 (release 1.6), every pass 7,783 cycles in frames of one to four users
+     - Clean rebuild, SIGNOFF PASS at the release bars
+     - +43.7
+     - 0
+     - +12.8
+     - 1 edge one track over, 0 short
+     - 0
+     - 65,910 cells, 54.6%
+     - `14_release_1_6.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -169,3 +179,4 @@ detailed router's violation count.
 .. _11_release_1_3.rst: 11_release_1_3.rst
 .. _12_release_1_4.rst: 12_release_1_4.rst
 .. _13_release_1_5.rst: 13_release_1_5.rst
+.. _14_release_1_6.rst: 14_release_1_6.rst
