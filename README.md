@@ -148,10 +148,10 @@ configurations stay in the tree ([tools/release_eco.mk](tools/release_eco.mk),
 [tools/release_1_2.mk](tools/release_1_2.mk)) and run at commit 914698d, with
 `make release_1_1` and `make release_1_2`.
 
-CI (`bash .ci/run`) passed from a clean clone of 728cad6 with an empty HOME and an
-environment holding only PATH in 6 min 42 s (402.0 s), beside release 1.6's release run
-(run 14), so not on an idle machine. Release 1.5's last CI run on an idle machine took
-514.8 s (commit 4f004dc).
+CI (`bash .ci/run`) passed from a clean clone of 7227a9f with an empty HOME and an
+environment holding only PATH in 5 min 59 s (359.4 s), on a machine with nothing else
+running. From a clean clone of 728cad6 it passed in 402.0 s beside release 1.6's release
+run (run 14).
 
 `make release` rebuilds every result from a clean checkout in one make. It builds
 release 1.0, the grade and releases 1.3 to 1.6 side by side, and signs each
