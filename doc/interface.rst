@@ -206,9 +206,11 @@ has not started when the abort is taken is not run. An update runs to its end if
 ``frame_abort`` is first high in its start cycle (cycle 21 of the table in section 5 of
 the specification) or later. It stores its last value at cycle 38, and in releases 1.5
 and 1.6 at cycle 38 + 38 (U - 1) in a frame of U users (cycle 152 with four), which may
-be after the block is idle again. In release 1.6 a read of IMAGE, CPE or SLOPE waits
-until then and returns the new value. In the earlier releases a read until then returns
-the old or the new value of each register.
+be after the block is idle again. A frame handshake before that last store ends the
+update, and the values that it has not yet stored never show. In release 1.6 a read of
+IMAGE, CPE or SLOPE waits until then and returns the new value, or the next frame's
+start values where that frame's handshake ends the update first. In the earlier
+releases a read until then returns the old or the new value of each register.
 
 5.4 Requests that meet
 ----------------------
@@ -216,20 +218,20 @@ the old or the new value of each register.
 The outcome of every case in which requests meet on one register or resource is given
 in the following table.
 
-======================================================  ============================================================================
+======================================================  ==============================================================================================================================================================================================================
 Case                                                    Outcome
-======================================================  ============================================================================
+======================================================  ==============================================================================================================================================================================================================
 Read and write of one address in the same cycle         Both are taken; the read returns the value before the write
 Write of 1 to a status bit as the block sets it         The bit stays set
 Write to CONTROL or IMAGE_INIT during a frame           Stored, and used from the next frame handshake
 Write to IMAGE_INIT stored at the frame handshake edge  Taken by that frame (IMAGE_INIT is read one clk cycle after the handshake)
 Write to CONTROL stored at the frame handshake edge     Taken by the next frame (CONTROL is read at the handshake)
-Read of IMAGE, CPE or SLOPE while an update runs        Release 1.6: waits for the update's end and returns the new value; earlier: the old or the new value, never a mix of bits
+Read of IMAGE, CPE or SLOPE while an update runs        Release 1.6: waits for the update's end and returns the new value, or the next frame's start values where that frame's handshake ends the update first. Earlier: the old or the new value, never a mix of bits
 Write address before write data, or the reverse         The slave waits for both; the order is free
 New read while a read response is pending               Not taken until the response is accepted
 New write while a write response is pending             Not taken until the response is accepted
 Byte strobes                                            Honoured per byte on RW registers and on the write-1-to-clear bits of STATUS
-======================================================  ============================================================================
+======================================================  ==============================================================================================================================================================================================================
 
 6. Resets at the ports
 ======================

@@ -341,7 +341,9 @@ After an abort in release 1.6 the update unit may go on after the block is idle:
 update that had started ends its removal and angles, and where the abort came in the
 next pass, that pass's first codes, mean and reciprocal are still made once the
 update ends, though no update will read them. Only the update unit's gate stays open
-for it, by the RTL's schedule up to about 160 cycles after ``frame_ready`` rises.
+for it, by the RTL's schedule up to about 160 cycles after ``frame_ready`` rises. A
+frame handshake before the update's last store ends the update, and the values that it
+has not yet stored never show (interface, section 5.3).
 
 4.11 Release 1.6's size
 -----------------------

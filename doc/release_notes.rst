@@ -499,7 +499,8 @@ banks change over in the cycle before the update starts). The removal takes its 
 users from its own copy of the pass base, and the next pass's first codes, mean and
 reciprocal, which read the phases, are made only once the angles are stored. And a
 read of IMAGE, CPE or SLOPE waits while an update runs, so that a read after an abort
-returns the update's values (interface, section 5.3). Where the next pass serves the
+returns the update's values, or the next frame's start values where that frame's
+handshake ends the update first (interface, section 5.3). Where the next pass serves the
 same users, as in a one-user frame, the update holds it to its end as before, so the
 one-user timing and the 18-cycle latency are unchanged. The expected files are
 release 1.5's (``tests/cases_1_5``), and the bench passes all of them bit for bit.

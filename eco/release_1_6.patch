@@ -10,9 +10,9 @@ diff -ru a/rtl/axi_regs.sv b/rtl/axi_regs.sv
 -//    the old or the new value, never a mix. Two registers read one after the
 -//    other may straddle an update.
 +//  - A read of IMAGE, CPE or SLOPE while an update runs: the read data waits
-+//    until the update has stored its last value, and the read returns the
-+//    new value. Two registers read one after the other may straddle an
-+//    update only if the update starts between the two reads.
++//    for the update's end and returns the new value, or the next frame's
++//    start values where that frame's handshake ends the update first. Two
++//    reads straddle an update only if it starts between them.
  //  - Writes to ID, BUSY, FRAMES, IMAGE, CPE, SLOPE or an unmapped address are
  //    answered OKAY and change nothing. Reads of an unmapped or unaligned
  //    address return 0.
