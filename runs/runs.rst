@@ -165,6 +165,16 @@ detailed router's violation count.
      - 0
      - 65,910 cells, 54.6%
      - `14_release_1_6.rst`_
+   * - 15
+     - 78806ad (release 1.6), interface 5.3 and 5.4 corrected, one RTL comment
+     - Clean rebuild, same netlist and DEF as run 14, SIGNOFF PASS at the release bars
+     - +43.7
+     - 0
+     - +12.8
+     - 1 edge one track over, 0 short
+     - 0
+     - 65,910 cells, 54.6%
+     - `15_release_1_6_handshake.rst`_
 
 .. _01_lanes.rst: 01_lanes.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -180,3 +190,4 @@ detailed router's violation count.
 .. _12_release_1_4.rst: 12_release_1_4.rst
 .. _13_release_1_5.rst: 13_release_1_5.rst
 .. _14_release_1_6.rst: 14_release_1_6.rst
+.. _15_release_1_6_handshake.rst: 15_release_1_6_handshake.rst
