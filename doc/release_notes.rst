@@ -22,7 +22,7 @@ Grade        9305203     10           yushan_est_1125  build/yushan_est_1125  0x
 1.3          44e9f18     11           yushan_est_1_3   build/yushan_est_1_3   0x5945_1311  views/1_3
 1.4          a63d264     12           yushan_est_1_4   build/yushan_est_1_4   0x5945_1411  views/1_4
 1.5          0f59409     13           yushan_est_1_5   build/yushan_est_1_5   0x5945_1511  views/1_5
-1.6          728cad6     14           yushan_est_1_6   build/yushan_est_1_6   0x5945_1611  views/1_6
+1.6          78806ad     15           yushan_est_1_6   build/yushan_est_1_6   0x5945_1611  views/1_6
 ===========  ==========  ===========  ===============  =====================  ===========  ==========
 
 The integrator's notes are section 7 of the interface. The specification gives
@@ -569,12 +569,14 @@ image compensation into the residual power (+45.0 ps). The workload's power rose
 8.5 Release run
 ---------------
 
-Release 1.6 is commit 728cad6. Its release run (run 14, ``runs/14_release_1_6.rst``)
-rebuilt it by ``make release_1_6`` from a clean clone of that commit, with the locked
-files beside it, an empty HOME and only PATH, in 36 min 37 s. The DEF came out with
-the working build's MD5 (19cc5538f0944be0af3669598c31525f), and the views and the
-layout picture equal to the committed ones. The sign-off ended in SIGNOFF PASS at the
-release bars (31 passed, faults 11 of 11, goals 5 of 5, record 16 of 16 against the
-working build's rows), every own check passed, and the run ended with ``RUN PASS``
-and the checkout unchanged.
+Release 1.6 is commit 78806ad. Its release run (run 15,
+``runs/15_release_1_6_handshake.rst``) rebuilt it by ``make release_1_6`` from a clean
+clone of that commit, with the locked files beside it, an empty HOME and only PATH, in
+36 min 17 s. The DEF came out with the working build's MD5
+(19cc5538f0944be0af3669598c31525f), and the views and the layout picture equal to the
+committed ones. The sign-off ended in SIGNOFF PASS at the release bars (31 passed,
+faults 11 of 11, goals 5 of 5, record 16 of 16 against the working build's rows),
+every own check passed, and the run ended with ``RUN PASS`` and the checkout
+unchanged. Run 14 (``runs/14_release_1_6.rst``) had done the same for commit 728cad6,
+whose RTL differs from 78806ad's in one comment, with the same netlist and DEF.
 

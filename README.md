@@ -59,7 +59,10 @@ figures as its working build ([runs/1_5_working_build.rst](runs/1_5_working_buil
 Those of release 1.6 come from run 14 ([runs/14_release_1_6.rst](runs/14_release_1_6.rst)),
 a clean checkout of commit 728cad6 rebuilt by `make release_1_6` and signed off at the
 release bars, with the same DEF and figures as its working build
-([runs/1_6_working_build.rst](runs/1_6_working_build.rst)).
+([runs/1_6_working_build.rst](runs/1_6_working_build.rst)). Run 15
+([runs/15_release_1_6_handshake.rst](runs/15_release_1_6_handshake.rst)) rebuilt commit
+78806ad, whose RTL differs from 728cad6's in one comment, the same way,
+with the same netlist, DEF and figures.
 The figures that the project's own scripts give are marked (own). Every power and IR-drop figure is an
 estimate, since it rests on the SRAMs' typical-only Liberty view and the 4 mW estimate
 of each SRAM.
@@ -95,7 +98,7 @@ of each SRAM.
 
 ## Status
 
-Release 1.6 is commit 728cad6. Its release run (run 14) rebuilt it from a clean
+Release 1.6 is commit 78806ad. Its release run (run 15) rebuilt it from a clean
 checkout with its working build's DEF MD5, and its sign-off at the release bars and
 every own check passed. Release 1.5 is commit 0f59409 (run 13). What each implementation closed is given in the following
 table. [doc/release_notes.rst](doc/release_notes.rst) gives
@@ -150,8 +153,8 @@ configurations stay in the tree ([tools/release_eco.mk](tools/release_eco.mk),
 
 CI (`bash .ci/run`) passed from a clean clone of 7227a9f with an empty HOME and an
 environment holding only PATH in 5 min 59 s (359.4 s), on a machine with nothing else
-running. From a clean clone of 728cad6 it passed in 402.0 s beside release 1.6's release
-run (run 14).
+running. From a clean clone of 78806ad it passed in 388.3 s beside release 1.6's release
+run (run 15).
 
 `make release` rebuilds every result from a clean checkout in one make. It builds
 release 1.0, the grade and releases 1.3 to 1.6 side by side, and signs each
